@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# planned cells: a ceiling at twice the specification's estimate of about 51,000 placed cells,
+# because synthesis settings alone move the count by half; the window W sets the size itself
 cells = 102000
 
 [limits]
@@ -71,3 +73,9 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 160
+
+# outline, frozen with the RTL: the 2:1 die that 48% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+min = 21700
+max = 21725
