@@ -201,18 +201,53 @@ The port budgets count from the mean clock arrival at the registers. The modulat
 ``m_env`` flops stand next to the east edge. The DPD outputs keep 582 ps and the inputs
 2034.4 − 815 − 30 = 1189 ps up to the capture flops.
 
-ECO readiness
+ECO revisions
 -------------
 
-ECO A adds one flop per lane and a term inside the forward loop, and ECO B one sticky flop per
-lane and a read clear into a reserved status bit. Each is a script on the routed base that adds
-cells in free rows, joins existing leaf clock gates and scan chains, and is proved equal to its
-changed RTL. The base keeps free rows spread through each band for this, and the forward loop's
-reserved slack.
+The two changes of the chapter Interface, section Revisions, are made as ECOs on the routed base.
+The base's RTL and scripts stay frozen, so that make still rebuilds the base, and each change is
+a patch in ``eco/`` that make applies to a copy of the sources.
 
-The revisions are ``base``, ``eco_a``, ``eco_b`` and ``eco_ab``. Both ECOs may be approved, and a
-radio unit may need both in one die, so ``eco_ab`` applies both scripts to the routed base and has
-its own equivalence proof and sign-off. To let the two scripts run in either order or together,
-ECO A takes its cells from the free rows east of each lane's forward pass and joins the scan
-chain at the forward pass's own flops, while ECO B takes the free rows by the lane registers and
-joins the chain at the status flops.
+======  =====================================================  =====  =====================================
+Change  RTL                                                    Flops  Clock and scan
+======  =====================================================  =====  =====================================
+A       ``fall_pass``: flop ``rose`` a lane, and a hold of     4      ``rose`` on the lane's datapath
+        ``e_value`` beside the base's step, which is kept             gate with ``e_value``, scanned
+        whole as the wire ``stepped``                                 ahead of ``e_value[15]``
+B       ``shaper`` brings out its ceiling compare;             16     ``clipped`` with ``overrun`` on the
+        ``lane_regs`` keeps the flag ``clipped``, set by the          lane's ungated branch,
+        compare on edges where the datapath clock runs and            ``reply_clipped[n]`` with
+        cleared by a status read; ``cfr_parser`` holds it             ``reply_status``, ``clipped_word[k]``
+        beside the status as ``reply_clipped``; ``out_stage``         on the gate of reply word ``k``,
+        keeps it beside each reply word as ``clipped_word``           each scanned ahead of that
+        and drives it on bit 3                                        register
+======  =====================================================  =====  =====================================
+
+The flag of change B is set from the lane's datapath, which the lane gate stops while the lane is
+muted, and cleared by a status read, which the ungated branch answers in every lane state. It
+therefore sits on the ungated branch, beside ``overrun``, so that a read while draining or muted
+clears it, and its set term includes the lane gate's enable, so that a compare frozen behind the
+stopped datapath clock cannot set it again while muted. Each new flop takes the clock net of the
+named register beside it and enters that register's scan chain right ahead of it, so the two
+changes touch different chain links and either can be applied with or without the other.
+
+An ECO runs on the base's final database in these steps:
+
+#. The patched RTL is synthesized with the base's settings and the base synthesis's record of how
+   each operator was built, so that unchanged logic comes out as in the base.
+#. The fan-in cones of the changed and new registers are copied from that netlist into the base's
+   final netlist by register name. A cone stops at every net whose function, over random register
+   states, equals a net of the base, and takes that net instead, so the base's own logic is
+   reused. The equivalence proof at the end decides whether this was right.
+#. The routed database takes the new netlist: cells whose function is unchanged keep their place
+   and wires, dead gates are swept, and new cells are placed next to their connections with every
+   other cell held in place. Change A's cells fall east of each lane's forward pass, change B's by
+   the lane registers, reply words and parser, in the free rows that the base's utilization leaves.
+#. Timing is repaired with the base's margins, and every repair cell counts as added. Then the
+   touched nets are routed again incrementally, fill is replaced, and the final database,
+   netlist, parasitics and GDS are written.
+
+``eco_ab`` runs both scripts, A first, on the base. The limits of each revision are those of the
+base, with at most 250 cells added or resized and at most 2% of the placed cells moved. Macros,
+pins, the power grid and the clock tree stay as in the base, except that the new flops join
+existing leaf clock nets.

@@ -324,3 +324,73 @@ Scan
 
 ``scan_en`` is 0 in functional operation. With ``scan_en`` high every register of the block
 shifts along its chain at up to 100 MHz. The clock gates are held open by ``scan_en``.
+
+Revisions
+---------
+
+The block is built in four revisions from one RTL. ``base`` is described above. ``eco_a`` adds
+change A, ``eco_b`` adds change B, and ``eco_ab`` adds both. Ports, latencies, request rules and
+resets are the same in every revision.
+
+==========  ========  ========  ==================================================================
+Revision    Change A  Change B  Difference at the ports
+==========  ========  ========  ==================================================================
+base        no        no
+eco_a       yes       no        ``m_env_tdata`` holds for one slot after a rise instead of falling
+eco_b       no        yes       status bit 3 reports a ceiling clip
+eco_ab      yes       yes       both
+==========  ========  ========  ==================================================================
+
+Change A: no fall step after a rise
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot ``p`` is a rise when ``e[p] > e[p - 1]``. The forward pass takes no fall step on the
+slot after a rise::
+
+    d[p] = 0                if e[p - 1] > e[p - 2]
+         = down             otherwise
+
+    e[p] = r[p]             if r[p] + d[p] >= e[p - 1]
+         = e[p - 1] - d[p]  otherwise
+
+with ``e[-1] = e[-2] = 0``. Slot 0 after a restart therefore always takes ``e[0] = r[0]``, and
+when ``r[0]`` is above 0 slot 0 is a rise, so slot 1 gives ``max(r[1], e[0])``. This holds for the
+unmute ramp too: its first slot starts from 0, whatever the floor is, and every slot of the ramp
+that rises is followed by one that follows the backward pass or holds.
+
+A skipped step holds ``e[p - 1]``, which is then above ``r[p]`` and so above the floor. The floor
+is reached only through ``e[p] = r[p]``, as in the base. For a rise followed by targets at the
+floor (``r = F, F + h, F, F, ...`` with ``h`` above ``down``) the envelope is ``F, F + h, F + h,
+F + h - down, ...`` down to ``F``. The result still never falls by more than ``down`` in a slot,
+lies between floor and ceiling, and never rises faster than ``r``. While a lane drains, the
+envelope falls toward the floor in the same way.
+
+Change B: ceiling clip flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 3 of the status, ``clipped``, reports that the ceiling limited a target since the last status
+read of the lane. A slot is clipped when ``max(t, floor) > ceiling`` (Shaping table), which for an
+invalid slot means ``floor > ceiling``. Every slot that the datapath processes counts, valid or
+not, while the lane is live or draining. The clamp of the slot of position ``p`` acts at edge
+``c_s + 52``, where ``c_s`` is the capture edge of the beat that holds the slot for sample 0
+and one edge later for sample 1. After an unmute captured at ``c_u`` the datapath clock runs
+again from edge ``c_u + 2``, and at edges ``c_u + 2`` to ``c_u + 51`` the clamp acts on invalid
+slots ahead of position 0. After a mute the clock stops at edge ``c_m + 157``, one edge after the
+mute's reply, and the clamp acts at that edge too. Both count only when ``floor > ceiling``.
+
+=======  ==========  =================================================================
+Bit      Name        Meaning
+=======  ==========  =================================================================
+3        clipped     a target was limited by the ceiling since the last status read
+                     (cleared by this read)
+15:4     reserved    0
+=======  ==========  =================================================================
+
+A status read captured at ``c`` reports the flag as it is after edge ``c``, so it includes the
+clips that acted up to that edge, and clears it at edge ``c + 1``. A clip that acts at edge
+``c + 1`` itself is not in this reply and leaves the flag set for the next read, so no clip is
+lost. The flag keeps its value across a
+mute, a drain and an unmute, since a restart does not clear it. While the lane is muted its
+datapath clock is stopped, so no clip can set the flag, and a status read clears it as in any
+other state. ``rst_dfe_n`` clears it. ``rst_in_n`` alone does not change it, and the invalid
+slots that it causes count like any other.
