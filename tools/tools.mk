@@ -87,13 +87,14 @@ PLACED_NETLIST := build/pnr/8_detail_place.v
 REFERENCE_LIBS = --lib $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28,--lib $(NLDM)/$(macro).lib)
 
+# The third and fourth arguments name another RTL folder and its synthesis, for a revision.
 define layout_equivalence
 rm -rf $(2) && mkdir -p $(2)/eqcheck
 $(GATESYN) ref --top terrapin_cfr --remove-port scan_out -o $(2)/eqcheck/reference.v $(REFERENCE_LIBS) \
-  --findings $(2)/reference_findings.txt $$(ls rtl/*.sv | sort) > $(2)/reference.log 2>&1 \
+  --findings $(2)/reference_findings.txt $$(ls $(or $(3),rtl)/*.sv | sort) > $(2)/reference.log 2>&1 \
   || { tail -n 20 $(2)/reference.log; exit 1; }
 python3 scripts/drop_output_port.py scan_out $(1) $(2)/eqcheck/terrapin_cfr.v
-cp -r $(SYNTH_DIR)/eqcheck/hints $(2)/eqcheck/hints
+cp -r $(or $(4),$(SYNTH_DIR))/eqcheck/hints $(2)/eqcheck/hints
 sed 's|@nldm@|$(NLDM)|' tools/eqcheck.yaml > $(2)/eqcheck/job.yaml
 cd $$(realpath $(2)) && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1 \
   || { grep -h 'Verdict' eqcheck/eqcheck.out; tail -n 5 eqcheck/eqcheck.out; exit 1; }
@@ -135,3 +136,34 @@ $(SIM) --threads 4 --build-threads 4 -f tb/terrapin_tb.f --top terrapin_tb +test
   test -s $(2)/$$window.saif || { echo "no activity was written for the $$window window"; exit 1; }; \
 done
 endef
+
+# revisions
+# The base synthesis runs again to record how it built each operator, and must repeat its
+# netlist exactly. Each revision's patched copy of rtl/ is then built the same way.
+ECO_CHOICES := build/rev/base/choices.txt
+
+$(ECO_CHOICES): tools/synth.tcl tools/synth_eco.tcl $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	SYNTH_DIR=$(@D) RTL_DIR=rtl CHOICES_OUT=$@.new WINDOW=$(WINDOW) $(GATESYN) tools/synth_eco.tcl \
+	  > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@cmp -s $(@D)/terrapin_cfr.v $(SYNTH_NETLIST) \
+	  || { echo "the base synthesis did not repeat its netlist"; exit 1; }
+	mv $@.new $@
+
+build/rev/%/synth/terrapin_cfr.v: build/rev/%/src/design.json $(ECO_CHOICES) tools/synth.tcl tools/synth_eco.tcl \
+    constraints/terrapin_cfr_func.sdc constraints/terrapin_cfr_margins.sdc
+	@mkdir -p $(@D)
+	SYNTH_DIR=$(@D) RTL_DIR=build/rev/$*/src/rtl CHOICES_IN=$(ECO_CHOICES) WINDOW=$(WINDOW) \
+	  $(GATESYN) tools/synth_eco.tcl > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040\|FLOW-063' $(@D)/synth.log
+
+.PHONY: equivalence-eco_a equivalence-eco_b equivalence-eco_ab
+equivalence-eco_%: build/rev/eco_%/final/terrapin_cfr.def
+	$(call layout_equivalence,build/rev/eco_$*/final/terrapin_cfr.v,build/rev/eco_$*/eqcheck,build/rev/eco_$*/src/rtl,build/rev/eco_$*/synth)
+
+.PHONY: scan-shift-eco_a scan-shift-eco_b scan-shift-eco_ab
+scan-shift-eco_%: build/rev/eco_%/final/terrapin_cfr.def $(SCAN_DIR)/cells.v
+	$(SIM) -f tests/scan/scan_shift.f $(SCAN_DIR)/cells.v --top scan_shift_tb --timescale 1ns/1ps \
+	  +chains=build/rev/eco_$*/scan_chains.txt tests/cells/clock_gates.sv build/rev/eco_$*/final/terrapin_cfr.v \
+	  > build/rev/eco_$*/shift.log 2>&1 || { grep -h -A1 '^ERROR' build/rev/eco_$*/shift.log | head -n 20; exit 1; }
+	@grep -h '^scan shift: all' build/rev/eco_$*/shift.log
