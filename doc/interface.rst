@@ -375,8 +375,9 @@ not, while the lane is live or draining. The clamp of the slot of position ``p``
 ``c_s + 52``, where ``c_s`` is the capture edge of the beat that holds the slot for sample 0
 and one edge later for sample 1. After an unmute captured at ``c_u`` the datapath clock runs
 again from edge ``c_u + 2``, and at edges ``c_u + 2`` to ``c_u + 51`` the clamp acts on invalid
-slots ahead of position 0. After a mute the clock stops at edge ``c_m + 157``, one edge after the
-mute's reply, and the clamp acts at that edge too. Both count only when ``floor > ceiling``.
+slots ahead of position 0. These count only when ``floor > ceiling``. After a mute the clock stops at edge ``c_m + 157``,
+one edge after the mute's reply, and the clamp at that edge does not count, because the lane is
+muted by then.
 
 =======  ==========  =================================================================
 Bit      Name        Meaning
@@ -389,8 +390,8 @@ Bit      Name        Meaning
 A status read captured at ``c`` reports the flag as it is after edge ``c``, so it includes the
 clips that acted up to that edge, and clears it at edge ``c + 1``. A clip that acts at edge
 ``c + 1`` itself is not in this reply and leaves the flag set for the next read, so no clip is
-lost. The flag keeps its value across a
-mute, a drain and an unmute, since a restart does not clear it. While the lane is muted its
+lost. The flag keeps its value across a mute, a drain and an unmute, since a restart does not
+clear it. While the lane is muted its
 datapath clock is stopped, so no clip can set the flag, and a status read clears it as in any
 other state. ``rst_dfe_n`` clears it. ``rst_in_n`` alone does not change it, and the invalid
 slots that it causes count like any other.

@@ -51,8 +51,19 @@ Run                         Contents
 ``test=random``, seeds 1-3  gaps, idle data, random requests, mutes and a clk_in reset
 ==========================  =================================================================
 
-All ten runs take about 0.4 s of simulation in the sign-off's build of the testbench, and pass in
-the simulator in four-state mode as well.
+The revisions add their own runs to this list. ``eco_a`` adds ``test=rise_hold``, which checks
+slots 0 and 1 after a restart, the slots after the unmute ramp, a rise followed by targets at the
+floor on a sample 0 and on a sample 1, and a drain that starts after a rise, against explicit
+envelope values. Every run of ``eco_a`` and ``eco_ab`` also checks that ``m_env`` never falls on
+the slot after a rise. ``eco_b`` adds ``test=clip_timing``, which places single clips from two
+edges before to three edges after the capture of a status read at four alignments, and
+``test=clip_states``, which covers reads while draining and while muted, the flag across a mute,
+a drain and an unmute, each reset alone, and floor above ceiling from the restart to the edge at
+which the datapath clock stops. Both check every status reply against the expected flag as well
+as against the model.
+
+All ten runs of the base take about 0.4 s of simulation in the sign-off's build of the
+testbench, and pass in the simulator in four-state mode as well.
 
 Mutants and coverage
 --------------------
