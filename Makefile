@@ -374,3 +374,75 @@ signoff: synth layout views $(MACRO_VIEWS)
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory scan-shift-final || status=1; \
 	  exit $$status
+
+# ECO revisions
+# Each revision is the base's frozen sources with its patches from eco/, applied to a copy in
+# build/rev/NAME/src, and a layout made by script from the base's final database.
+ECO_REVISIONS := eco_a eco_b eco_ab
+ECO_PATCHES_eco_a := eco/eco_a.patch eco/eco_a_bench.patch
+ECO_PATCHES_eco_b := eco/eco_b.patch eco/eco_b_bench.patch
+ECO_PATCHES_eco_ab := $(ECO_PATCHES_eco_a) $(ECO_PATCHES_eco_b)
+ECO_SOURCES := $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv tb/cells/*.sv) design.json
+
+.PHONY: rev-sources
+rev-sources: $(foreach rev,$(ECO_REVISIONS),build/rev/$(rev)/src/design.json)
+
+$(foreach rev,$(ECO_REVISIONS),build/rev/$(rev)/sources.sha256): build/rev/%/sources.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/rev/%/src/design.json: build/rev/%/sources.sha256
+	rm -rf build/rev/$*/src
+	mkdir -p build/rev/$*/src
+	cp -r rtl model tb build/rev/$*/src/
+	cp design.json build/rev/$*/src/
+	for patch in $(ECO_PATCHES_$*); do \
+	  patch -s --no-backup-if-mismatch -d build/rev/$*/src -p1 < $$patch; \
+	done
+	sed -i -e 's,"\(rtl\|model\|tb\)/,"build/rev/$*/src/\1/,' $@
+
+# ECO scripts
+# eco_a and eco_b start from the base's final database and eco_ab from eco_a's, so eco_ab runs
+# the script of change A and then that of change B.
+ECO_START_eco_a := build/final
+ECO_START_eco_b := build/final
+ECO_START_eco_ab := build/rev/eco_a/final
+ECO_CHAINS_eco_a := $(PNR_DIR)/scan_chains.txt
+ECO_CHAINS_eco_b := $(PNR_DIR)/scan_chains.txt
+ECO_CHAINS_eco_ab := build/rev/eco_a/scan_chains.txt
+ECO_PLAN_eco_a := eco/eco_a.plan
+ECO_PLAN_eco_b := eco/eco_b.plan
+ECO_PLAN_eco_ab := eco/eco_b.plan
+
+define eco_rules
+build/rev/$(1)/eco/target.v: scripts/eco_cones.py $(ECO_PLAN_$(1)) build/rev/$(1)/synth/terrapin_cfr.v \
+    $(ECO_START_$(1))/terrapin_cfr.def $(ECO_CHAINS_$(1))
+	@mkdir -p $$(@D)
+	python3 scripts/eco_cones.py $(ECO_START_$(1))/terrapin_cfr.v build/rev/$(1)/synth/terrapin_cfr.v \
+	  $(ECO_PLAN_$(1)) $$@ build/rev/$(1)/eco/cones.txt $(ECO_CHAINS_$(1)) build/rev/$(1)/scan_chains.txt
+	@cat build/rev/$(1)/eco/cones.txt
+
+build/rev/$(1)/eco.sha256: build/rev/$(1)/eco/target.v FORCE
+	@sha256sum build/rev/$(1)/eco/target.v flow/eco.tcl flow/corners.tcl tools/eco_hooks.tcl tools/pnr_hooks.tcl \
+	  $(FLOW_SHARED) constraints/terrapin_cfr_func.sdc $(ECO_START_$(1))/terrapin_cfr.odb > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/rev/$(1)/final/terrapin_cfr.def: build/rev/$(1)/eco.sha256 $(ECO_START_$(1))/terrapin_cfr.def
+	@mkdir -p build/rev/$(1)/pnr build/rev/$(1)/final
+	@echo "eco $(1)"
+	ECO_START=$(ECO_START_$(1))/terrapin_cfr.odb ECO_NETLIST=build/rev/$(1)/eco/target.v PNR_HOOKS=tools/eco_hooks.tcl \
+	  PNR_DIR=build/rev/$(1)/pnr FINAL_DIR=build/rev/$(1)/final \
+	  $(PNR) flow/eco.tcl > build/rev/$(1)/pnr/eco.log 2>&1 \
+	  || { tail -n 40 build/rev/$(1)/pnr/eco.log; echo "eco $(1) failed, see build/rev/$(1)/pnr/eco.log"; exit 1; }
+	@cat build/rev/$(1)/pnr/eco_route_summary.txt
+
+build/rev/$(1)/final/terrapin_cfr.gds: build/rev/$(1)/final/terrapin_cfr.def scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def build/rev/$(1)/final/terrapin_cfr.def \
+	  --platform $(FLOW_HOME)/platforms/asap7 --top terrapin_cfr --empty 'fake(regfile|ram7)_.*' \
+	  --out $$@ > build/rev/$(1)/pnr/gds.log 2>&1 || { tail -n 20 build/rev/$(1)/pnr/gds.log; exit 1; }
+
+.PHONY: $(1)
+$(1): build/rev/$(1)/final/terrapin_cfr.gds
+endef
+$(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_rules,$(rev))))
