@@ -113,13 +113,16 @@ reset_x_run = $(SIM) --threads 4 --build-threads 4 $(1) rtl/models/*.sv tb/cells
   tests/reset_x/reset_x_tb.sv --top reset_x_tb
 
 # activity of the testbench workload on a netlist, in the full-load and all-muted windows
-WINDOW_RUN = $(SIM) --threads 4 --build-threads 4 -f tests/power/workload_netlist.f $(NETLIST_CELLS) \
+# A revision passes the lists of its patched copy in BENCH_LIST and WORKLOAD_LIST.
+BENCH_LIST ?= tb/terrapin_tb.f
+WORKLOAD_LIST ?= tests/power/workload_netlist.f
+WINDOW_RUN = $(SIM) --threads 4 --build-threads 4 -f $(WORKLOAD_LIST) $(NETLIST_CELLS) \
   --top workload_window +test=workload --activity-scope workload_window.bench.dut
 
 # The window times come from the workload on the RTL, and the simulator takes a window's start in
 # picoseconds. Each netlist run stops at the end of its window and must print the same start.
 define workload_activity
-$(SIM) --threads 4 --build-threads 4 -f tb/terrapin_tb.f --top terrapin_tb +test=workload > $(2)/rtl.log 2>&1 \
+$(SIM) --threads 4 --build-threads 4 -f $(BENCH_LIST) --top terrapin_tb +test=workload > $(2)/rtl.log 2>&1 \
   || { tail -n 20 $(2)/rtl.log; exit 1; }
 @for window in full idle; do \
   start=$$(awk -v name=$${window}_start_ns '$$1 == "FIGURE" && $$2 == name { print $$3 }' $(2)/rtl.log); \
@@ -158,11 +161,11 @@ build/rev/%/synth/terrapin_cfr.v: build/rev/%/src/design.json $(ECO_CHOICES) too
 	@grep -h 'FLOW-040\|FLOW-063' $(@D)/synth.log
 
 .PHONY: equivalence-eco_a equivalence-eco_b equivalence-eco_ab
-equivalence-eco_%: build/rev/eco_%/final/terrapin_cfr.def
+equivalence-eco_a equivalence-eco_b equivalence-eco_ab: equivalence-eco_%: build/rev/eco_%/final/terrapin_cfr.def
 	$(call layout_equivalence,build/rev/eco_$*/final/terrapin_cfr.v,build/rev/eco_$*/eqcheck,build/rev/eco_$*/src/rtl,build/rev/eco_$*/synth)
 
 .PHONY: scan-shift-eco_a scan-shift-eco_b scan-shift-eco_ab
-scan-shift-eco_%: build/rev/eco_%/final/terrapin_cfr.def $(SCAN_DIR)/cells.v
+scan-shift-eco_a scan-shift-eco_b scan-shift-eco_ab: scan-shift-eco_%: build/rev/eco_%/final/terrapin_cfr.def $(SCAN_DIR)/cells.v
 	$(SIM) -f tests/scan/scan_shift.f $(SCAN_DIR)/cells.v --top scan_shift_tb --timescale 1ns/1ps \
 	  +chains=build/rev/eco_$*/scan_chains.txt tests/cells/clock_gates.sv build/rev/eco_$*/final/terrapin_cfr.v \
 	  > build/rev/eco_$*/shift.log 2>&1 || { grep -h -A1 '^ERROR' build/rev/eco_$*/shift.log | head -n 20; exit 1; }
