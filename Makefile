@@ -314,8 +314,10 @@ own-idle-power: $(SCAN_DIR)/cells.v | $(OWN_DIR)/power
 	$(call own_check,idle_power,$(OWN_LAYOUT).v,$(OWN_SPEF) POWER_DIR=$(OWN_DIR)/power LAYOUT_DEF=$(OWN_LAYOUT).def \
 	  SAIF_SCOPE=$(SAIF_SCOPE) $(OPENROAD) scripts/idle_power.tcl)
 
+REV_RTL ?= rtl
+
 own-reset-x: $(SCAN_DIR)/cells.v | $(OWN_DIR)
-	$(call own_check,reset_x_rtl,rtl,$(call reset_x_run,rtl/*.sv))
+	$(call own_check,reset_x_rtl,$(REV_RTL),$(call reset_x_run,$(REV_RTL)/*.sv))
 	$(call own_check,reset_x_netlist,$(OWN_LAYOUT).v,$(call reset_x_run,$(NETLIST_CELLS) $(OWN_LAYOUT).v))
 
 # every check runs, and the summary holds one line for each
@@ -442,7 +444,42 @@ build/rev/$(1)/final/terrapin_cfr.gds: build/rev/$(1)/final/terrapin_cfr.def scr
 	  --platform $(FLOW_HOME)/platforms/asap7 --top terrapin_cfr --empty 'fake(regfile|ram7)_.*' \
 	  --out $$@ > build/rev/$(1)/pnr/gds.log 2>&1 || { tail -n 20 build/rev/$(1)/pnr/gds.log; exit 1; }
 
+build/rev/$(1)/eco.png: build/rev/$(1)/final/terrapin_cfr.def scripts/mark_cells.py
+	python3 scripts/mark_cells.py build/rev/$(1)/final/terrapin_cfr.def build/final/terrapin_cfr.def $$@
+
 .PHONY: $(1)
-$(1): build/rev/$(1)/final/terrapin_cfr.gds
+$(1): build/rev/$(1)/final/terrapin_cfr.gds build/rev/$(1)/eco.png
 endef
 $(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_rules,$(rev))))
+
+# own checks of a revision
+# The sign-off compares pins, outline, clock tree and cell places with the base; the frozen check
+# covers the macros and the supply shapes. The other checks are the base's, run on the
+# revision's final layout, RTL and testbench.
+FROZEN_START ?= $(FINAL_DIR)/terrapin_cfr.def
+
+.PHONY: own-frozen own-refuse-frozen
+own-frozen: | $(OWN_DIR)
+	$(call own_check,frozen,$(OWN_LAYOUT).def,python3 scripts/check_frozen.py $(FROZEN_START) $(OWN_LAYOUT).def)
+
+own-refuse-frozen: | $(OWN_DIR)/refused
+	python3 tests/frozen_moved_macro.py $(OWN_LAYOUT).def $(OWN_DIR)/refused/moved_macro.def
+	$(call own_refuses,frozen,a macro moved by 1 um,python3 scripts/check_frozen.py $(FROZEN_START) \
+	  $(OWN_DIR)/refused/moved_macro.def,macro .* moved)
+
+REVISION_OWN = OWN_DIR=build/rev/$(1)/own OWN_LAYOUT=build/rev/$(1)/final/terrapin_cfr \
+  TREE_LAYOUT=build/rev/$(1)/final/terrapin_cfr OWN_SPEF=LAYOUT_SPEF=build/rev/$(1)/pnr/eco_route.spef \
+  FROZEN_START=build/final/terrapin_cfr.def REV_RTL=build/rev/$(1)/src/rtl \
+  BENCH_LIST=build/rev/$(1)/own/terrapin_tb.f WORKLOAD_LIST=build/rev/$(1)/own/workload_netlist.f \
+  OWN_CHECKS="own-frozen own-clock-tree own-vt-mix own-idle-power own-reset-x" \
+  OWN_VERDICTS="frozen clock_tree vt_mix idle_power reset_x_rtl reset_x_netlist"
+
+.PHONY: $(foreach rev,$(ECO_REVISIONS),own-checks-$(rev) own-refuse-frozen-$(rev))
+$(foreach rev,$(ECO_REVISIONS),own-checks-$(rev)): own-checks-%: build/rev/%/final/terrapin_cfr.gds
+	@mkdir -p build/rev/$*/own
+	sed -e 's,^\(rtl\|model\|tb\)/,build/rev/$*/src/\1/,' tb/terrapin_tb.f > build/rev/$*/own/terrapin_tb.f
+	sed -e 's,^\(model\|tb\)/,build/rev/$*/src/\1/,' tests/power/workload_netlist.f > build/rev/$*/own/workload_netlist.f
+	$(MAKE) --no-print-directory own-checks $(call REVISION_OWN,$*)
+
+$(foreach rev,$(ECO_REVISIONS),own-refuse-frozen-$(rev)): own-refuse-frozen-%: build/rev/%/final/terrapin_cfr.def
+	$(MAKE) --no-print-directory own-refuse-frozen $(call REVISION_OWN,$*)
