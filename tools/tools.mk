@@ -160,9 +160,25 @@ build/rev/%/synth/terrapin_cfr.v: build/rev/%/src/design.json $(ECO_CHOICES) too
 	  $(GATESYN) tools/synth_eco.tcl > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|FLOW-063' $(@D)/synth.log
 
+# A revision is proved in two steps: its synthesized netlist against its patched RTL, with the
+# hints of that synthesis, and its final netlist against that synthesized netlist. The final
+# netlist mixes the base's gates with the copied cones, and a direct proof against the RTL
+# ended without an answer after 11 minutes.
+define netlist_equivalence
+rm -rf $(3) && mkdir -p $(3)/eqcheck
+python3 scripts/drop_output_port.py scan_out $(1) $(3)/eqcheck/golden.v
+python3 scripts/drop_output_port.py scan_out $(2) $(3)/eqcheck/terrapin_cfr.v
+cp $(4) $(3)/eqcheck/golden.v.boxes
+sed -e 's|@nldm@|$(NLDM)|' -e 's|eqcheck/reference.v|eqcheck/golden.v|g' -e '/^hints:/d' tools/eqcheck.yaml > $(3)/eqcheck/job.yaml
+cd $$(realpath $(3)) && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1 \
+  || { grep -h 'Verdict' eqcheck/eqcheck.out; tail -n 5 eqcheck/eqcheck.out; exit 1; }
+grep -h 'Verdict' $(3)/eqcheck/eqcheck.out
+endef
+
 .PHONY: equivalence-eco_a equivalence-eco_b equivalence-eco_ab
 equivalence-eco_a equivalence-eco_b equivalence-eco_ab: equivalence-eco_%: build/rev/eco_%/final/terrapin_cfr.def
-	$(call layout_equivalence,build/rev/eco_$*/final/terrapin_cfr.v,build/rev/eco_$*/eqcheck,build/rev/eco_$*/src/rtl,build/rev/eco_$*/synth)
+	$(call layout_equivalence,build/rev/eco_$*/synth/terrapin_cfr.v,build/rev/eco_$*/eqcheck/synth,build/rev/eco_$*/src/rtl,build/rev/eco_$*/synth)
+	$(call netlist_equivalence,build/rev/eco_$*/synth/terrapin_cfr.v,build/rev/eco_$*/final/terrapin_cfr.v,build/rev/eco_$*/eqcheck/final,build/rev/eco_$*/eqcheck/synth/eqcheck/reference.v.boxes)
 
 .PHONY: scan-shift-eco_a scan-shift-eco_b scan-shift-eco_ab
 scan-shift-eco_a scan-shift-eco_b scan-shift-eco_ab: scan-shift-eco_%: build/rev/eco_%/final/terrapin_cfr.def $(SCAN_DIR)/cells.v
