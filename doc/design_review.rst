@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and working
 concrete cases through it. A second reading of the plan and the requirements added five cases
-(DR-12 to DR-16). Each finding below gives the failing case, its severity, the change made or the
+(DR-12 to DR-16), and a review of the ECO plan, by a reader with no part in it, added DR-17 to
+DR-21. Each finding below gives the failing case, its severity, the change made or the
 reason for none, and the testbench run or flow run that covers it. Runs are named as the testbench
 names them (``test=NAME``).
 
@@ -124,6 +125,49 @@ names them (``test=NAME``).
    * - DR-16
      - Both ECOs may be approved together, and no revision contains both.
      - medium
-     - Not built yet. A revision with both ECOs, with its own equivalence proof and sign-off, and
-       separate sites and scan insertion points for the two ECOs, is part of the ECO plan.
-     - None yet. Listed as open.
+     - The revision ``eco_ab`` runs the script of change A and then that of change B on the base.
+       The two changes add flops beside different registers and enter the scan chains at
+       different links, and ``eco_ab`` has its own equivalence proof and sign-off.
+     - ``make eco_ab``, its sign-off (run R07) and ``make equivalence-eco_ab``.
+   * - DR-17
+     - The clip flag is set from the datapath, which the lane gate stops while muted, and cleared
+       by a status read, which the ungated branch answers while the lane drains or is muted. On
+       the datapath gate a read while muted would report the flag and leave it set.
+     - high
+     - The flag sits on the lane's ungated leaf beside ``overrun``, so every read clears it, and
+       its set term is masked while the lane is muted, when the compare is frozen.
+     - ``test=clip_states``: reads while draining and while muted, then a read that must see 0.
+   * - DR-18
+     - Synthesis with clock gating turns the hold of ``e_value`` in change A into new clock
+       gates. The copied D cones then equal the base's, the ECO netlist keeps the base's
+       behaviour, and the new gates could not join the frozen tree anyway.
+     - high
+     - The cone copy compares each changed register's clock gate with the start layout's and
+       stops on a difference. Built with the base's recorded choices, ``e_value`` stays on its
+       datapath gate with the hold as a select on D.
+     - ``make eco_a`` (the cone copy's clock check) and the equivalence proofs of ``eco_a`` and
+       ``eco_ab``.
+   * - DR-19
+     - The first text of change B had a status read report the flag as after edge ``c + 1`` and
+       clear it at ``c + 2``. The RTL accepts the read at ``c + 1``, so a clip at ``c + 1`` only
+       would show in the next reply, one reply later than that text.
+     - medium
+     - The specification follows the RTL and the other status bits: the reply holds the flag as
+       after edge ``c``, and a clip at ``c + 1`` stays for the next read.
+     - ``test=clip_timing``: single clips from two edges before to three edges after the read's
+       capture, at four alignments.
+   * - DR-20
+     - With floor above ceiling, the clamp at the lane gate's extra edge after a mute
+       (``c_m + 157``) set the flag of a lane that was already muted, against the rule that only
+       a live or draining lane sets it.
+     - low
+     - The set term uses the lane's muted state instead of the gate's enable, at no cell cost.
+     - ``test=clip_states``: a read at ``c_m + 156`` and one while muted both report 0. This
+       check failed on the first RTL of change B.
+   * - DR-21
+     - With floor above ceiling, the clamps of the restarted pipeline ahead of slot 0 after an
+       unmute set the flag, although they belong to no slot of the stream.
+     - low
+     - Kept, because floor above ceiling already clips every invalid slot, and the specification
+       states the edges ``c_u + 2`` to ``c_u + 51`` at which these clamps act.
+     - ``test=clip_states``: a read at ``c_u + 4`` sees the flag.
