@@ -21,9 +21,11 @@ reason = "removed: the hold buffers on the scan links into the registers that th
 
 # ECO limits of the specification
 [[goal]]
-figure = "cells_added + cells_resized"
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized"
 max = 250
 
 [[goal]]
-figure = "cells_moved / placed_cells"
+figure = "eco_moved_share"
+value = "cells_moved / placed_cells"
 max = 0.02

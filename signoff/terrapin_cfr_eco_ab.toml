@@ -45,9 +45,11 @@ reason = "removed by change A: the hold buffers on the scan links into the regis
 
 # ECO limits of the specification
 [[goal]]
-figure = "cells_added + cells_resized"
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized"
 max = 250
 
 [[goal]]
-figure = "cells_moved / placed_cells"
+figure = "eco_moved_share"
+value = "cells_moved / placed_cells"
 max = 0.02

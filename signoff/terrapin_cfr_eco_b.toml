@@ -39,9 +39,11 @@ reason = "removed: the gate of each lane that held m_iq_tdata[3] at 0 during a r
 
 # ECO limits of the specification
 [[goal]]
-figure = "cells_added + cells_resized"
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized"
 max = 250
 
 [[goal]]
-figure = "cells_moved / placed_cells"
+figure = "eco_moved_share"
+value = "cells_moved / placed_cells"
 max = 0.02
