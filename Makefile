@@ -136,28 +136,6 @@ final: $(FINAL_DIR)/terrapin_cfr.def
 gds: $(FINAL_DIR)/terrapin_cfr.gds
 layout: gds $(PNR_DIR)/routed.png
 
-# hand-off views: abstract, timing model of each corner, netlist, parasitics, constraints, GDS
-VIEWS_DIR ?= build/views
-export VIEWS_DIR
-VIEW_CORNERS := slow typical fast
-
-$(VIEWS_DIR):
-	mkdir -p $@
-
-$(VIEWS_DIR)/terrapin_cfr_%.lib: flow/views.tcl $(FINAL_DIR)/terrapin_cfr.def | $(VIEWS_DIR)
-	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	  || { tail -n 20 $(VIEWS_DIR)/views_$*.log; exit 1; }
-
-$(VIEWS_DIR)/terrapin_cfr.lef: $(VIEWS_DIR)/terrapin_cfr_typical.lib
-
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/terrapin_cfr_$(corner).lib) $(VIEWS_DIR)/terrapin_cfr.lef $(FINAL_DIR)/terrapin_cfr.gds
-	cp $(FINAL_DIR)/terrapin_cfr.v $(FINAL_DIR)/terrapin_cfr.gds $(VIEWS_DIR)/
-	cp $(PNR_DIR)/10_route.spef $(VIEWS_DIR)/terrapin_cfr.spef
-	cp constraints/terrapin_cfr_func.sdc constraints/terrapin_cfr_shift.sdc $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
-	@$(MAKE) --no-print-directory layout-report
-
 layout-report:
 	@for stage in cts_tree cts global_route route; do \
 	  echo "== $$stage"; cat $(PNR_DIR)/$${stage}_summary.txt; \
@@ -483,3 +461,13 @@ $(foreach rev,$(ECO_REVISIONS),own-checks-$(rev)): own-checks-%: build/rev/%/fin
 
 $(foreach rev,$(ECO_REVISIONS),own-refuse-frozen-$(rev)): own-refuse-frozen-%: build/rev/%/final/terrapin_cfr.def
 	$(MAKE) --no-print-directory own-refuse-frozen $(call REVISION_OWN,$*)
+include handoff.mk
+
+# forward loop slack of each lane at the slow corner, read from a revision's hand-off views
+.PHONY: $(foreach rev,base $(ECO_REVISIONS),loop-slack-$(rev))
+$(foreach rev,base $(ECO_REVISIONS),loop-slack-$(rev)): loop-slack-%: views-%
+	LOOP_NETLIST=$(HANDOFF_DIR)/$*/terrapin_cfr.v LOOP_SPEF=$(HANDOFF_DIR)/$*/terrapin_cfr_slow.spef \
+	  LOOP_SDC=$(HANDOFF_DIR)/$*/terrapin_cfr_func.sdc $(HANDOFF_TIMER) scripts/loop_slack.tcl \
+	  > $(HANDOFF_DIR)/$*/loop_slack.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/$*/loop_slack.log; exit 1; }
+	@grep -h '^lane\|^FAIL' $(HANDOFF_DIR)/$*/loop_slack.log | tee $(HANDOFF_DIR)/$*/loop_slack.txt
+	@test $$(grep -c '^lane' $(HANDOFF_DIR)/$*/loop_slack.txt) = 4

@@ -79,3 +79,75 @@ Estimates
 
 The three macros of each lane have only a typical timing view. They carry a 10% derate at every
 corner, and every timing figure that rests on them is an estimate.
+
+Hand-off views
+--------------
+
+Each revision of the block (``base``, ``eco_a``, ``eco_b`` and ``eco_ab``) is handed over as one
+folder, ``build/views/NAME/``, which ``make views-NAME`` writes from that revision's final layout
+and ``make views`` writes for all four. The layout and ECO stages are not run again. A revision
+whose final layout is missing is built first.
+
+============================  ==================================================================
+File                          Contents
+============================  ==================================================================
+``terrapin_cfr.odb``          final layout database
+``terrapin_cfr.v``            final netlist, without fill and tap cells
+``terrapin_cfr.gds``          layout stream, with the macros as empty cells
+``terrapin_cfr.lef``          abstract of the block
+``terrapin_cfr_slow.lib``     timing model at SS
+``terrapin_cfr_typical.lib``  timing model at TT
+``terrapin_cfr_fast.lib``     timing model at FF
+``terrapin_cfr_slow.spef``    parasitics for the slow corner
+``terrapin_cfr_fast.spef``    parasitics for the fast corner
+``terrapin_cfr_func.sdc``     constraints of the functional mode
+``terrapin_cfr_shift.sdc``    constraints of the scan shift mode
+============================  ==================================================================
+
+Each timing model is written in a session of its own corner, so it carries that corner's delays
+only. The models are written with the clock ports driven ideally, because a driving cell on a
+clock port would be counted into every arc of the model.
+
+The parasitics are extracted from the final layout with the kit's extraction rules and the
+platform's via resistances, as the sign-off extracts them. The kit has one set of rules, so the
+slow and fast SPEF are the same extraction. They differ only in their date line.
+
+The constraints stand alone and source no other file. Port budgets count from the mean clock
+arrival at the block's registers, which the project's constraints take from a procedure of the
+sign-off. In the hand-off SDC each port delay is a number with a ``-reference_pin`` on the clock
+pin of the register nearest that mean at both the slow and the fast corner, so the timer adds that
+register's clock latency at whatever corner it runs. Times are in picoseconds, and the clocks are
+propagated. The driving cell of the inputs is named without its library, so that each corner's
+library supplies it.
+
+The three timing models and the reproduction below rest on the macros' typical-only views, which
+stand in at every corner under a 10% derate, so they are estimates. The netlist, abstract,
+parasitics and GDS do not depend on them.
+
+Reproduction of the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check-NAME`` times the hand-off netlist, SPEF and SDC of a revision in OpenSTA,
+with the kit's Liberty and the macros' typical views and nothing else, in one session for each
+mode at SS and FF. The worst setup and hold slack must be within 20.3 ps (2% of the ``clk_dfe``
+period) of the signed-off figures of the same revision. The check fails when an input or the
+sign-off's figures are missing, or when the SDC reads back with a warning. ``make
+handoff-check-refuses`` shows it refusing a missing SDC, a revision without sign-off and an SDC
+with the ``m_iq_tdata[0]`` output delay raised by 500 ps.
+
+The base views, checked against the sign-off of run R04 (``make handoff-check-base``), give:
+
+=====  ======  =========  ==========  ==========  ========  ==========  ==========
+Mode   Corner  Setup      Signed off  Difference  Hold      Signed off  Difference
+=====  ======  =========  ==========  ==========  ========  ==========  ==========
+func   SS      +50.4 ps   +50.4 ps    0.0 ps      +29.7 ps  +29.7 ps    0.0 ps
+func   FF      +344.0 ps  +344.4 ps   −0.4 ps     +9.2 ps   +9.0 ps     +0.1 ps
+shift  SS      +965.4 ps  +965.4 ps   0.0 ps      +37.0 ps  +29.7 ps    +7.3 ps
+shift  FF      +992.2 ps  +992.2 ps   0.0 ps      +11.4 ps  +9.0 ps     +2.4 ps
+=====  ======  =========  ==========  ==========  ========  ==========  ==========
+
+Shift hold reads better than at sign-off because of the kit's clock gates. In shift mode
+``scan_en`` holds their test enable high, and with the kit's Liberty OpenSTA then passes no clock
+edge through a gate, so the registers behind the lane gates go untimed. The sign-off times them,
+and its worst shift hold path ends behind a lane gate. A top level that times the block flat in
+shift mode must take the same care.

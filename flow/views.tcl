@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(VIEW_CORNER)
 set corner_code [dict get {slow SS typical TT fast FF} $corner]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
+set database [expr {[info exists ::env(VIEW_DATABASE)] ? $::env(VIEW_DATABASE) : "$final_dir/$design.odb"}]
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$results_dir/10_route.spef"}]
 file mkdir $views_dir
 
 foreach file [concat $slow_libs $repair_libs] {
@@ -12,8 +14,8 @@ foreach file [concat $slow_libs $repair_libs] {
 foreach file $macro_libs {
   read_liberty $file
 }
-read_db $final_dir/$design.odb
-read_spef $results_dir/10_route.spef
+read_db $database
+read_spef $spef
 read_constraints
 
 # The clock ports' driving cell would be counted into every arc of the model, so the clocks

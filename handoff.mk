@@ -1,0 +1,126 @@
+# hand-off views of each revision
+HANDOFF_REVISIONS := base eco_a eco_b eco_ab
+HANDOFF_DIR := build/views
+HANDOFF_TIMER := sta -no_init -no_splash -threads 4 -exit
+HANDOFF_EXTRACTOR := openroad -no_init -no_splash -threads 4 -exit
+VIEW_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+HANDOFF_FINAL_base := build/final
+HANDOFF_ROUTE_SPEF_base := build/pnr/10_route.spef
+HANDOFF_SIGNOFF_base := build/signoff/terrapin_cfr
+$(foreach rev,$(filter-out base,$(HANDOFF_REVISIONS)),$(eval HANDOFF_FINAL_$(rev) := build/rev/$(rev)/final))
+$(foreach rev,$(filter-out base,$(HANDOFF_REVISIONS)),$(eval HANDOFF_ROUTE_SPEF_$(rev) := build/rev/$(rev)/pnr/eco_route.spef))
+$(foreach rev,$(filter-out base,$(HANDOFF_REVISIONS)),$(eval HANDOFF_SIGNOFF_$(rev) := build/signoff/terrapin_cfr_$(rev)))
+
+# 2% of the clk_dfe period
+HANDOFF_TOLERANCE_PS := 20.3
+
+define handoff_rules
+$(HANDOFF_DIR)/$(1)/logs $(HANDOFF_DIR)/$(1)/check:
+	mkdir -p $$@
+
+# The layout is built when a file of it is missing, and otherwise only read, so that no view
+# reruns a layout or ECO stage. A change of its content reruns the views through this sum.
+HANDOFF_INPUTS_$(1) := $(foreach file,odb def v gds,$(HANDOFF_FINAL_$(1))/terrapin_cfr.$(file)) $(HANDOFF_ROUTE_SPEF_$(1))
+HANDOFF_MISSING_$(1) := $(filter-out $(wildcard $(HANDOFF_INPUTS_$(1))),$(HANDOFF_INPUTS_$(1)))
+$(HANDOFF_DIR)/$(1)/inputs.sha256: FORCE $(if $(HANDOFF_MISSING_$(1)),$(HANDOFF_FINAL_$(1))/terrapin_cfr.gds) \
+    | $(HANDOFF_DIR)/$(1)/logs
+	@sha256sum $$(HANDOFF_INPUTS_$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(HANDOFF_DIR)/$(1)/terrapin_cfr.odb $(HANDOFF_DIR)/$(1)/terrapin_cfr.v $(HANDOFF_DIR)/$(1)/terrapin_cfr.gds: \
+    $(HANDOFF_DIR)/$(1)/%: $(HANDOFF_DIR)/$(1)/inputs.sha256
+	cp $(HANDOFF_FINAL_$(1))/$$* $$@
+
+$(HANDOFF_DIR)/$(1)/terrapin_cfr_%.lib: flow/views.tcl flow/settings.tcl flow/common.tcl $(SDC) $(MARGINS) \
+    $(HANDOFF_DIR)/$(1)/inputs.sha256
+	VIEW_CORNER=$$* VIEW_DATABASE=$(HANDOFF_FINAL_$(1))/terrapin_cfr.odb VIEW_SPEF=$(HANDOFF_ROUTE_SPEF_$(1)) \
+	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) $(PNR) flow/views.tcl > $(HANDOFF_DIR)/$(1)/logs/views_$$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/views_$$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/terrapin_cfr.lef: $(HANDOFF_DIR)/$(1)/terrapin_cfr_typical.lib
+
+$(HANDOFF_DIR)/$(1)/terrapin_cfr_%.spef: flow/extract.tcl flow/settings.tcl $(HANDOFF_DIR)/$(1)/inputs.sha256
+	VIEW_CORNER=$$* VIEW_DEF=$(HANDOFF_FINAL_$(1))/terrapin_cfr.def VIEW_SPEF_OUT=$$@ \
+	  $(HANDOFF_EXTRACTOR) flow/extract.tcl > $(HANDOFF_DIR)/$(1)/logs/extract_$$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/extract_$$*.log; rm -f $$@; exit 1; }
+
+# The written constraints must not call the sign-off's clock arrival procedures, which the top
+# level lacks.
+$(HANDOFF_DIR)/$(1)/terrapin_cfr_%.sdc: flow/handoff_sdc.tcl constraints/terrapin_cfr_%.sdc \
+    $(HANDOFF_DIR)/$(1)/inputs.sha256
+	HANDOFF_DATABASE=$(HANDOFF_FINAL_$(1))/terrapin_cfr.odb HANDOFF_SPEF=$(HANDOFF_ROUTE_SPEF_$(1)) \
+	  HANDOFF_MODE_SDC=constraints/terrapin_cfr_$$*.sdc HANDOFF_SDC=$$@ \
+	  $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/sdc_$$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/sdc_$$*.log; rm -f $$@; exit 1; }
+	@if grep -n 'opt/signoff\|at_mean_arrival\|mean_clock_arrival\|^ *source ' $$@; then \
+	  echo "$$@ still calls the sign-off's clock arrival procedures"; rm -f $$@; exit 1; \
+	fi
+
+.PHONY: views-$(1) handoff-check-$(1)
+views-$(1): $(foreach file,odb v gds lef,$(HANDOFF_DIR)/$(1)/terrapin_cfr.$(file)) \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/terrapin_cfr_$(corner).lib) \
+    $(foreach corner,slow fast,$(HANDOFF_DIR)/$(1)/terrapin_cfr_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/terrapin_cfr_$(mode).sdc)
+	@if diff -q <(grep -v '^\*DATE' $(HANDOFF_DIR)/$(1)/terrapin_cfr_slow.spef) \
+	    <(grep -v '^\*DATE' $(HANDOFF_DIR)/$(1)/terrapin_cfr_fast.spef) > /dev/null; then \
+	  echo "views $(1): the slow and fast SPEF are one extraction"; \
+	else \
+	  echo "views $(1): the slow and fast SPEF differ"; \
+	fi
+	@ls $(HANDOFF_DIR)/$(1)
+
+$(HANDOFF_DIR)/$(1)/check/%_SS.tsv: scripts/check_handoff.tcl $(HANDOFF_DIR)/$(1)/terrapin_cfr.v \
+    $(HANDOFF_DIR)/$(1)/terrapin_cfr_slow.spef $(HANDOFF_DIR)/$(1)/terrapin_cfr_%.sdc | $(HANDOFF_DIR)/$(1)/check
+	CHECK_CORNER=SS HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/terrapin_cfr.v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/terrapin_cfr_slow.spef \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/terrapin_cfr_$$*.sdc CHECK_RESULT=$$@ \
+	  $(HANDOFF_TIMER) scripts/check_handoff.tcl > $(HANDOFF_DIR)/$(1)/check/$$*_SS.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_DIR)/$(1)/check/$$*_SS.log; rm -f $$@; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/check/%_FF.tsv: scripts/check_handoff.tcl $(HANDOFF_DIR)/$(1)/terrapin_cfr.v \
+    $(HANDOFF_DIR)/$(1)/terrapin_cfr_fast.spef $(HANDOFF_DIR)/$(1)/terrapin_cfr_%.sdc | $(HANDOFF_DIR)/$(1)/check
+	CHECK_CORNER=FF HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/terrapin_cfr.v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/terrapin_cfr_fast.spef \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/terrapin_cfr_$$*.sdc CHECK_RESULT=$$@ \
+	  $(HANDOFF_TIMER) scripts/check_handoff.tcl > $(HANDOFF_DIR)/$(1)/check/$$*_FF.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_DIR)/$(1)/check/$$*_FF.log; rm -f $$@; exit 1; }
+
+handoff-check-$(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(HANDOFF_DIR)/$(1)/check/$(mode)_$(corner).tsv))
+	python3 scripts/compare_handoff.py --results $(HANDOFF_DIR)/$(1)/check --signoff $(HANDOFF_SIGNOFF_$(1)) \
+	  --tolerance $(HANDOFF_TOLERANCE_PS) --table $(HANDOFF_DIR)/$(1)/check/table.txt \
+	  $(foreach mode,$(HANDOFF_MODES),$(mode)/SS $(mode)/FF)
+endef
+$(foreach rev,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(rev))))
+
+.PHONY: views handoff-check-refuses
+views: $(foreach rev,$(HANDOFF_REVISIONS),views-$(rev))
+	@$(MAKE) --no-print-directory layout-report
+
+# The check is fed a missing constraints file, a revision without sign-off figures and
+# constraints with one port delay moved by 500 ps, and must refuse each for that reason.
+HANDOFF_REFUSED := $(HANDOFF_DIR)/refused
+
+define handoff_refuses
+@if $(3) > $(HANDOFF_REFUSED)/$(1).log 2>&1; then echo "hand-off check passed $(2)"; exit 1; fi; \
+  grep -q '^FAIL .*$(4)' $(HANDOFF_REFUSED)/$(1).log \
+    || { echo "hand-off check refused $(2) for another reason"; tail -n 5 $(HANDOFF_REFUSED)/$(1).log; exit 1; }; \
+  echo "hand-off check refuses $(2): $$(grep -h -m1 '^FAIL .*$(4)' $(HANDOFF_REFUSED)/$(1).log)"
+endef
+
+HANDOFF_BASE_SS = CHECK_CORNER=SS HANDOFF_NETLIST=$(HANDOFF_DIR)/base/terrapin_cfr.v \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/base/terrapin_cfr_slow.spef
+
+handoff-check-refuses: views-base
+	@mkdir -p $(HANDOFF_REFUSED)/moved
+	$(call handoff_refuses,absent,missing constraints,$(HANDOFF_BASE_SS) HANDOFF_SDC=$(HANDOFF_REFUSED)/absent.sdc \
+	  CHECK_RESULT=$(HANDOFF_REFUSED)/absent.tsv $(HANDOFF_TIMER) scripts/check_handoff.tcl,missing input)
+	$(call handoff_refuses,unsigned,a revision without sign-off,python3 scripts/compare_handoff.py \
+	  --results $(HANDOFF_REFUSED)/moved --signoff $(HANDOFF_REFUSED)/unsigned --tolerance $(HANDOFF_TOLERANCE_PS) func/SS,sign-off)
+	sed '/-max .*get_ports {m_iq_tdata\[0\]}/s/^set_output_delay 405\.000000 /set_output_delay 905.000000 /' \
+	  $(HANDOFF_DIR)/base/terrapin_cfr_func.sdc > $(HANDOFF_REFUSED)/moved/func.sdc
+	@test "$$(diff $(HANDOFF_DIR)/base/terrapin_cfr_func.sdc $(HANDOFF_REFUSED)/moved/func.sdc | grep -c '^>')" = 1 \
+	  || { echo "the moved port delay was not written"; exit 1; }
+	$(HANDOFF_BASE_SS) HANDOFF_SDC=$(HANDOFF_REFUSED)/moved/func.sdc CHECK_RESULT=$(HANDOFF_REFUSED)/moved/func_SS.tsv \
+	  $(HANDOFF_TIMER) scripts/check_handoff.tcl > $(HANDOFF_REFUSED)/moved/func_SS.log 2>&1
+	$(call handoff_refuses,moved,a port delay moved by 500 ps,python3 scripts/compare_handoff.py \
+	  --results $(HANDOFF_REFUSED)/moved --signoff $(HANDOFF_SIGNOFF_base) --tolerance $(HANDOFF_TOLERANCE_PS) func/SS,func SS setup)
