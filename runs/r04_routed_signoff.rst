@@ -99,3 +99,65 @@ the whole sign-off and the own checks, in 15 minutes 46 seconds. It gave SIGNOFF
 ``record`` check within 2% of ``runs/signoff.csv``, every own check passed, all nine chains
 shifted through the final netlist, and the final DEF was identical to that of the run above. The
 clone had no locked limits beside it, so the ``lock`` check was not applicable there; CI runs it.
+
+Worst paths
+-----------
+
+These excerpts come from the timing reports of the release run above (the same layout), with
+the clock paths shortened. Times are in ns.
+
+Setup, func mode, SS (+50.4 ps): the threshold register into the first stage of the clip
+divider, through the carry chain of the remainder's subtraction::
+
+    Startpoint: u_lane0.u_lane_regs.threshold[0]$_SDFFE_PP1P_ (clocked by clk_dfe)
+    Endpoint:   u_lane0.u_front.u_clip_div.g_stage[1].remainder_in[1]$_DFF_P_
+      0.2588 ^ threshold[0]/CLK, behind clockgate$_14
+      0.3351 v threshold[0]/QN (SDFHx1_ASAP7_75t_R)
+      0.3872 .. 0.9976  16 carry stages (FAx1_ASAP7_75t_L, CON)
+      1.0733 ^ _071698_/Y (NAND2x1_ASAP7_75t_SL), fanout 15
+      1.1367 ^ remainder_in[1]/D, after hold4287
+      1.1871   data required time (capture clock 1.2346, uncertainty -0.030, setup -0.029)
+      0.0504   slack (MET)
+
+Hold, func mode, FF (+9.0 ps): an input of the clk_in capture strip, whose budget counts from
+the mean clock arrival::
+
+    Startpoint: s_axis_tdata[82] (input port clocked by clk_in)
+    Endpoint:   u_lane1.u_in_capture.beat[18]$_DFF_P_
+      0.1412 v s_axis_tdata[82], input delay at the mean arrival 0.1403
+      0.1788 v beat[18]/D, after port_buffer1759, hold3677, hold3678
+      0.1698   data required time (capture clock 0.1602, uncertainty 0.008, hold 0.0016)
+      0.0090   slack (MET)
+
+Shift mode: setup keeps +965.4 ps at SS, since the chains shift at 100 MHz. Its worst hold, at
+FF, is a scan link into a register behind the table's clock gate (+9.2 ps)::
+
+    Startpoint: u_lane1.u_lane_regs.hold_off[3]$_SDFFE_PP0P_ (clocked by clk_dfe)
+    Endpoint:   u_lane1.u_env.u_shaper.u_table.address[1]$_DFF_P_
+      0.1306 ^ hold_off[3]/CLK, ungated lane branch
+      0.1656 v address[1]/SI
+      0.1549 ^ address[1]/CLK, behind u_lane1.u_env.u_shaper.u_table.u_gate.u_icg
+      0.1564   data required time (uncertainty 0.008, pessimism -0.012, hold 0.0055)
+      0.0092   slack (MET)
+
+Power figures and their windows
+-------------------------------
+
+The two power figures above come from different windows of the same testbench run
+(``test=workload``, 3,611 ns) and different macro power, so they do not contradict each other.
+
+==================================  ============================  ==========  ========  =======
+Figure                              Window                        Std. cells  Macros    Total
+==================================  ============================  ==========  ========  =======
+sign-off ``power`` check            the whole run, 0 to 3,611 ns  18.8 mW     12.4 mW   31.2 mW
+own idle check, full load           1,747.9 to 2,562.3 ns         39.1 mW     54.4 mW
+own idle check, all lanes muted     2,745.5 to 3,152.7 ns         2.85 mW     1.55 mW
+==================================  ============================  ==========  ========  =======
+
+The sign-off averages the activity of the whole run, which also holds the resets, the
+configuration, the unmute ramps and the muted stretch, so its standard-cell power lies between
+the two windows. Its macro power is the specification's estimate (1.5, 1.0 and 0.6 mW a macro),
+because the sign-off reads the macros' views without power of their own. The own check reads the
+kit's macro views with their internal power, which is why its macro figures are higher. The
+idle-to-full ratio of the specification is taken from the standard cells of the two windows
+(7.3%).

@@ -20,3 +20,26 @@ terrapin_cfr,setup_slack_ns,0.05038
 terrapin_cfr,synth_cells,49961
 terrapin_cfr,timed_endpoints,50009
 terrapin_cfr,wire_length_um,208285
+terrapin_cfr_eco_a,bench_cycles,3547
+terrapin_cfr_eco_a,bench_full_end_ns,2562.31
+terrapin_cfr_eco_a,bench_full_start_ns,1747.91
+terrapin_cfr_eco_a,bench_idle_end_ns,3152.75
+terrapin_cfr_eco_a,bench_idle_start_ns,2745.55
+terrapin_cfr_eco_a,bench_latency_cycles,156
+terrapin_cfr_eco_a,bench_samples_per_cycle,4
+terrapin_cfr_eco_a,cell_area_um2,8659.47
+terrapin_cfr_eco_a,core_area_um2,20393.9
+terrapin_cfr_eco_a,die_area_um2,21721.3
+terrapin_cfr_eco_a,eco_cells_changed,150
+terrapin_cfr_eco_a,eco_moved_share,0
+terrapin_cfr_eco_a,excepted_endpoints,532
+terrapin_cfr_eco_a,exceptions,7
+terrapin_cfr_eco_a,hold_slack_ns,0.009027
+terrapin_cfr_eco_a,max_delays_ns,1.0172
+terrapin_cfr_eco_a,multicycles,1
+terrapin_cfr_eco_a,period_ns,1.0172
+terrapin_cfr_eco_a,power_mw,31.2426
+terrapin_cfr_eco_a,setup_slack_ns,0.05038
+terrapin_cfr_eco_a,synth_cells,50244
+terrapin_cfr_eco_a,timed_endpoints,50025
+terrapin_cfr_eco_a,wire_length_um,209114

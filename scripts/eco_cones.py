@@ -369,7 +369,7 @@ def main():
         report.write(f"copied gates\t{len(copied)}\n")
         report.write(f"nets taken from the base\t{len(reused)}\n")
         for key, cell, master, d, sibling_cell, connections in added_registers:
-            report.write(f"new\t{key}\tafter\t{sibling_cell}\tclock\t{base.cells[sibling_cell][1]['CLK']}\n")
+            report.write(f"new\t{key}\tahead of\t{sibling_cell}\tclock\t{base.cells[sibling_cell][1]['CLK']}\n")
 
 
 if __name__ == "__main__":
