@@ -226,6 +226,14 @@ SIGNOFF_CONFIG := signoff/terrapin_cfr.toml
 signoff-function: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# the same checks of each revision's patched sources
+.PHONY: signoff-function-revisions
+signoff-function-revisions: $(MACRO_VIEWS) rev-sources
+	@status=0; for rev in $(ECO_REVISIONS); do \
+	  signoff run signoff/terrapin_cfr_$$rev.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/function_$$rev || status=1; \
+	done; exit $$status
+
 signoff-early: $(PNR_DIR)/8_detail_place.odb $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/8_detail_place.def --out build/signoff/early
 
@@ -233,7 +241,7 @@ equivalence-all: equivalence equivalence-placed
 
 # every step runs, and the last line counts them
 ci:
-	@bash scripts/ci_steps.sh signoff-function synth ci-flow equivalence-all signoff-early
+	@bash scripts/ci_steps.sh signoff-function signoff-function-revisions synth ci-flow equivalence-all signoff-early
 
 # own checks of the targets that the sign-off command does not measure
 # They read the routed layout, or the placed one until the routed one exists. The clock tree is
@@ -353,6 +361,13 @@ signoff: synth layout views $(MACRO_VIEWS)
 	  signoff run $(SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory scan-shift-final || status=1; \
+	  $(MAKE) --no-print-directory handoff-check-base || status=1; \
+	  for rev in $(ECO_REVISIONS); do \
+	    signoff run signoff/terrapin_cfr_$$rev.toml || status=1; \
+	    for target in own-checks-$$rev scan-shift-$$rev equivalence-$$rev handoff-check-$$rev loop-slack-$$rev; do \
+	      $(MAKE) --no-print-directory $$target || status=1; \
+	    done; \
+	  done; \
 	  exit $$status
 
 # ECO revisions

@@ -1,5 +1,5 @@
 R04: clock trees, routing and the first whole sign-off
-=====================================================
+======================================================
 
 The placed design of R03 was taken through the clock trees, timing repair at SS and FF, routing
 on M2 to M7, fill, the final database and the GDS stream, and then through the whole sign-off in
