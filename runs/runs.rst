@@ -69,6 +69,16 @@ ideal and the parasitics are estimated from placement.
      - 0
      - 0
      - 20,394 core
+   * - R06
+     - b1bb1e4
+     - eco_b: ECO B on R04, routed, GDS, whole sign-off
+     - 54,266 (+50)
+     - +50.2
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 20,394 core
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -80,3 +90,4 @@ Records:
 * `R03: scan flops, the forward-loop margin and the choice of W <r03_scan_window.rst>`_
 * `R04: clock trees, routing and the first whole sign-off <r04_routed_signoff.rst>`_
 * `R05: ECO A on the routed base <r05_eco_a.rst>`_
+* `R06: ECO B on the routed base <r06_eco_b.rst>`_

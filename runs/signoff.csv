@@ -43,3 +43,26 @@ terrapin_cfr_eco_a,setup_slack_ns,0.05038
 terrapin_cfr_eco_a,synth_cells,50244
 terrapin_cfr_eco_a,timed_endpoints,50025
 terrapin_cfr_eco_a,wire_length_um,209114
+terrapin_cfr_eco_b,bench_cycles,3547
+terrapin_cfr_eco_b,bench_full_end_ns,2562.31
+terrapin_cfr_eco_b,bench_full_start_ns,1747.91
+terrapin_cfr_eco_b,bench_idle_end_ns,3152.75
+terrapin_cfr_eco_b,bench_idle_start_ns,2745.55
+terrapin_cfr_eco_b,bench_latency_cycles,156
+terrapin_cfr_eco_b,bench_samples_per_cycle,4
+terrapin_cfr_eco_b,cell_area_um2,8648.61
+terrapin_cfr_eco_b,core_area_um2,20393.9
+terrapin_cfr_eco_b,die_area_um2,21721.3
+terrapin_cfr_eco_b,eco_cells_changed,50
+terrapin_cfr_eco_b,eco_moved_share,0
+terrapin_cfr_eco_b,excepted_endpoints,540
+terrapin_cfr_eco_b,exceptions,7
+terrapin_cfr_eco_b,hold_slack_ns,0.008187
+terrapin_cfr_eco_b,max_delays_ns,1.0172
+terrapin_cfr_eco_b,multicycles,1
+terrapin_cfr_eco_b,period_ns,1.0172
+terrapin_cfr_eco_b,power_mw,31.2407
+terrapin_cfr_eco_b,setup_slack_ns,0.050178
+terrapin_cfr_eco_b,synth_cells,49878
+terrapin_cfr_eco_b,timed_endpoints,50073
+terrapin_cfr_eco_b,wire_length_um,209503
