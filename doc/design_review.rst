@@ -136,7 +136,7 @@ names them (``test=NAME``).
      - high
      - The flag sits on the lane's ungated leaf beside ``overrun``, so every read clears it, and
        its set term is masked while the lane is muted, when the compare is frozen.
-     - ``test=clip_states``: reads while draining and while muted, then a read that must see 0.
+     - ``test=clip``, states part: reads while draining and while muted, then a read that must see 0.
    * - DR-18
      - Synthesis with clock gating turns the hold of ``e_value`` in change A into new clock
        gates. The copied D cones then equal the base's, the ECO netlist keeps the base's
@@ -154,7 +154,7 @@ names them (``test=NAME``).
      - medium
      - The specification follows the RTL and the other status bits: the reply holds the flag as
        after edge ``c``, and a clip at ``c + 1`` stays for the next read.
-     - ``test=clip_timing``: single clips from two edges before to three edges after the read's
+     - ``test=clip``, timing part: single clips from two edges before to three edges after the read's
        capture, at four alignments.
    * - DR-20
      - With floor above ceiling, the clamp at the lane gate's extra edge after a mute
@@ -162,7 +162,7 @@ names them (``test=NAME``).
        a live or draining lane sets it.
      - low
      - The set term uses the lane's muted state instead of the gate's enable, at no cell cost.
-     - ``test=clip_states``: a read at ``c_m + 156`` and one while muted both report 0. This
+     - ``test=clip``, states part: a read at ``c_m + 156`` and one while muted both report 0. This
        check failed on the first RTL of change B.
    * - DR-21
      - With floor above ceiling, the clamps of the restarted pipeline ahead of slot 0 after an
@@ -170,4 +170,4 @@ names them (``test=NAME``).
      - low
      - Kept, because floor above ceiling already clips every invalid slot, and the specification
        states the edges ``c_u + 2`` to ``c_u + 51`` at which these clamps act.
-     - ``test=clip_states``: a read at ``c_u + 4`` sees the flag.
+     - ``test=clip``, states part: a read at ``c_u + 4`` sees the flag.

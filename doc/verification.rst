@@ -55,12 +55,13 @@ The revisions add their own runs to this list. ``eco_a`` adds ``test=rise_hold``
 slots 0 and 1 after a restart, the slots after the unmute ramp, a rise followed by targets at the
 floor on a sample 0 and on a sample 1, and a drain that starts after a rise, against explicit
 envelope values. Every run of ``eco_a`` and ``eco_ab`` also checks that ``m_env`` never falls on
-the slot after a rise. ``eco_b`` adds ``test=clip_timing``, which places single clips from two
-edges before to three edges after the capture of a status read at four alignments, and
-``test=clip_states``, which covers reads while draining and while muted, the flag across a mute,
-a drain and an unmute, each reset alone, and floor above ceiling from the restart to the edge at
-which the datapath clock stops. Both check every status reply against the expected flag as well
-as against the model.
+the slot after a rise. ``eco_b`` adds ``test=clip``. Its timing part places single clips from
+two edges before to three edges after the capture of a status read at four alignments. After a
+reset of both domains, its states part covers reads while draining and while muted, the flag
+across a mute, a drain and an unmute, each reset alone, and floor above ceiling from the restart
+to the edge at which the datapath clock stops. Both parts check every status reply against the
+expected flag as well as against the model. The two parts share one run because the sign-off
+takes at most 12 runs, and ``eco_ab`` has the base's ten, ``test=rise_hold`` and this one.
 
 All ten runs of the base take about 0.4 s of simulation in the sign-off's build of the
 testbench, and pass in the simulator in four-state mode as well.

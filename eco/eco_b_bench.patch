@@ -149,7 +149,7 @@ diff -ru a/tb/terrapin_tb.sv b/tb/terrapin_tb.sv
        report_error($sformatf("lane %0d: reply word %h does not fit request %h captured at edge %0d",
                               lane, word, request, capture));
    endfunction
-@@ -1306,10 +1309,233 @@
+@@ -1306,10 +1309,241 @@
      expect_count("replies", replies_seen, 20);
    endtask
  
@@ -270,8 +270,14 @@ diff -ru a/tb/terrapin_tb.sv b/tb/terrapin_tb.sv
 +    int extra_edge;
 +    int muted_edge [LANES];
 +    int unmute_at;
-+    watchdog_edges = 12000;
-+    start_up(0);
++    // after the timing part of the same run, both domains are reset instead of starting up
++    watchdog_edges = edge_count + 12000;
++    if (edge_count == 0) begin
++      start_up(0);
++    end else begin
++      pulse_reset(RESET_BOTH, 0);
++      run_beats(12);
++    end
 +    clip_setup(aligns);
 +    unmute_lanes(ALL_LANES);
 +    run_beats(60);
@@ -378,12 +384,14 @@ diff -ru a/tb/terrapin_tb.sv b/tb/terrapin_tb.sv
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      case (test_name)
-+      "clip_timing": run_clip_timing();
-+      "clip_states": run_clip_states();
++      "clip": begin
++        run_clip_timing();
++        run_clip_states();
++      end
        "workload": run_workload();
        "resets": run_resets();
        "config": run_config();
-@@ -1330,6 +1556,7 @@
+@@ -1330,6 +1564,7 @@
      expect_count("clip checks", clip_checks, 100);
      expect_count("envelope step checks", step_checks, 100);
      expect_count("replies checked", replies_expected, 1);
@@ -393,12 +401,11 @@ diff -ru a/tb/terrapin_tb.sv b/tb/terrapin_tb.sv
               clip_checks, step_checks);
 --- a/design.json
 +++ b/design.json
-@@ -55,6 +55,8 @@
+@@ -55,6 +55,7 @@
    "data": [],
    "seconds": 5,
    "plusargs": [
-+   "+test=clip_timing",
-+   "+test=clip_states",
++   "+test=clip",
     "+test=workload",
     "+test=resets",
     "+test=config",

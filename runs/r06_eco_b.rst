@@ -74,3 +74,7 @@ synthesized netlist equal to the patched RTL and the final netlist equal to the 
 ``make own-checks-eco_b`` passed: macros and supply shapes as in the base, clk_dfe 246 ps
 insertion and 15.8 ps skew, SLVT 0.7%, idle standard-cell power 2.86 mW, 7.3% of the full-load
 39.1 mW, and no unknown control output after reset on the RTL or the netlist.
+
+After this run the two runs of change B were merged into one, ``test=clip``, because ``eco_ab``
+with both changes had 13 runs and the sign-off takes at most 12 (R07). The release run signs off
+``eco_b`` with the merged run.
