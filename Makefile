@@ -364,7 +364,8 @@ signoff: synth layout views $(MACRO_VIEWS)
 	  $(MAKE) --no-print-directory handoff-check-base || status=1; \
 	  for rev in $(ECO_REVISIONS); do \
 	    signoff run signoff/terrapin_cfr_$$rev.toml || status=1; \
-	    for target in own-checks-$$rev scan-shift-$$rev equivalence-$$rev handoff-check-$$rev loop-slack-$$rev; do \
+	    for target in own-checks-$$rev own-refuse-frozen-$$rev scan-shift-$$rev equivalence-$$rev \
+	      handoff-check-$$rev loop-slack-$$rev; do \
 	      $(MAKE) --no-print-directory $$target || status=1; \
 	    done; \
 	  done; \
@@ -486,3 +487,25 @@ $(foreach rev,base $(ECO_REVISIONS),loop-slack-$(rev)): loop-slack-%: views-%
 	  > $(HANDOFF_DIR)/$*/loop_slack.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/$*/loop_slack.log; exit 1; }
 	@grep -h '^lane\|^FAIL' $(HANDOFF_DIR)/$*/loop_slack.log | tee $(HANDOFF_DIR)/$*/loop_slack.txt
 	@test $$(grep -c '^lane' $(HANDOFF_DIR)/$*/loop_slack.txt) = 4
+
+# release
+# runs/final_databases.sha256 holds the sums of the final DEF of every revision as signed off,
+# and a rebuild from a clean checkout must give the same files.
+REBUILT_SUMS := runs/final_databases.sha256
+FINAL_DEFS := $(FINAL_DIR)/terrapin_cfr.def $(foreach rev,$(ECO_REVISIONS),build/rev/$(rev)/final/terrapin_cfr.def)
+
+.PHONY: check-rebuilt record-rebuilt release
+check-rebuilt:
+	sha256sum --check $(REBUILT_SUMS)
+
+record-rebuilt:
+	sha256sum $(FINAL_DEFS) > $(REBUILT_SUMS)
+
+# the sign-off's release bars on every configuration, after make signoff
+release:
+	@status=0; \
+	  for config in $(SIGNOFF_CONFIG) $(foreach rev,$(ECO_REVISIONS),signoff/terrapin_cfr_$(rev).toml); do \
+	    signoff run $$config --release --out build/signoff/release_$$(basename $$config .toml) || status=1; \
+	  done; \
+	  $(MAKE) --no-print-directory check-rebuilt || status=1; \
+	  exit $$status

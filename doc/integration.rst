@@ -6,6 +6,63 @@ ASIC, which holds two instances for its eight transmit chains. This chapter list
 surrounding design must provide and what it may rely on. The port behaviour is specified in the
 chapter Interface.
 
+Revisions
+---------
+
+The block comes in four revisions with the same outline, pins, macros, power grid and clock tree.
+Each is signed off on its own, and each has its own hand-off views.
+
+========  ================================================  =============================================
+Revision  Change                                            Take it when
+========  ================================================  =============================================
+base      none                                              neither change is approved
+eco_a     no fall step on the slot after a rise             the modulator vendor approves the new stepping
+eco_b     ceiling clip flag in status bit 3                 the field-diagnostics customer approves it
+eco_ab    both                                              both are approved for one die
+========  ================================================  =============================================
+
+The ECO revisions are made from the base's routed database, so a top level that has been
+floorplanned and balanced with one revision takes another without a change of floorplan, pin
+placement or grid.
+
+What change A means at the modulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With change A, ``m_env_tdata`` holds its value for one slot after every rise instead of falling
+by the fall step, so the supply target falls one slot later after each peak. It never falls by
+more than the fall step in a slot, never rises faster than the rise limit allows and stays
+between floor and ceiling, as in the base. After an unmute the first target starts from 0, so
+the first slot of the ramp above 0 is a rise and the next one holds. Latency, alignment and
+``m_env_tvalid`` are unchanged.
+
+The clip flag of change B
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With change B, bit 3 of a status reply (``clipped``) is 1 when the ceiling limited a target of
+the lane since its last status read. A status read returns the flag and clears it. A clip in the
+edge that the read clears is kept for the next read, so no clip is lost. The flag survives a
+mute, a drain and an unmute, a read while the lane is muted clears it, ``rst_dfe_n`` clears it
+and ``rst_in_n`` leaves it. Other replies and the other status bits are as in the base.
+
+Pins
+----
+
+Every signal pin is on the edge that faces its data, on the layer given. The supply pins are
+on M9.
+
+=======================================  =====  =====  =====
+Pins                                     Count  Side   Layer
+=======================================  =====  =====  =====
+``s_axis_tdata``, ``s_axis_tvalid``,     264    west   M4
+``s_axis_tuser``
+``m_iq_tdata``, ``m_iq_tvalid``,         204    east   M4
+``m_iq_tuser``, ``m_env_tdata``,
+``m_env_tvalid``
+``clk_dfe``, ``clk_in``, ``rst_dfe_n``,  23     south  M5
+``rst_in_n``, ``scan_en``, ``scan_in``,
+``scan_out``
+=======================================  =====  =====  =====
+
 Clocks
 ------
 
@@ -14,6 +71,20 @@ rising edge of ``clk_dfe``. The block times every path between the two clocks an
 synchronizer on data, so a phase offset between them at the block's pins is a timing fault, not a
 metastability hazard. Both clock pins are on the south edge. Their insertion delays inside the
 block are balanced to each other at the gearbox.
+
+The top level balances its tree to the mean arrival of each clock at the block's registers,
+which the port budgets also count from. Figures of the sign-off, the same within 0.2 ps in every
+revision:
+
+=======  ==============  ==============  ==============  =============================
+Clock    SS              TT              FF              Skew across the registers
+=======  ==============  ==============  ==============  =============================
+clk_dfe  237.3 ps        176.4 ps        142.6 ps        16.0 ps (clk_dfe and clk_in)
+clk_in   249.3 ps        187.0 ps        150.9 ps        7.9 ps at the port registers
+=======  ==============  ==============  ==============  =============================
+
+The macros' clock pins are reached 60 ps ahead of their port flops at SS by design. The hand-off
+timing models carry these insertion delays.
 
 Resets
 ------
@@ -73,6 +144,28 @@ The supply nets are ``VDD`` and ``VSS``. The grid has a mesh on M8 and M9, which
 at bump sites 50 µm apart over the M9 straps. Signals use M1 to M7 only. With all lanes muted,
 only the configuration intake, lane registers, tables' ports, reply queues, output stages and the
 clock trunk keep switching.
+
+The block was signed off for static IR drop from 40 VDD and 57 VSS feed points on its M9 straps,
+placed under the package's bumps (``signoff/power.toml``, generated from the grid). Its own drop
+from those points is 7.3 mV, 1.05% of the 0.7 V supply, in every revision, against the
+specification's 3% for each rail. The drop of the package and the top's grid up to the feed
+points adds to it and must stay within the rest of the top's budget.
+
+Standard-cell power at TT from the testbench's workload, with the parasitics of each revision's
+router (the project's idle check):
+
+========  ==================  ====================  ==========  ======================
+Revision  Full load, 4 lanes  All lanes muted       Ratio       Whole run (sign-off)
+========  ==================  ====================  ==========  ======================
+base      39.1 mW             2.85 mW               7.3%        31.2 mW with macros
+eco_a     39.1 mW             2.85 mW               7.3%        31.2 mW with macros
+eco_b     39.1 mW             2.86 mW               7.3%        31.2 mW with macros
+eco_ab    39.2 mW             2.86 mW               7.3%        31.3 mW with macros
+========  ==================  ====================  ==========  ======================
+
+The full-load window runs from 1,747.9 to 2,562.3 ns of the workload and the muted window from
+2,745.5 to 3,152.7 ns. The sign-off's figure averages the whole run of 3,611 ns and adds the
+specification's macro power (12.4 mW for the twelve macros), so it is not a full-load figure.
 
 Estimates
 ---------
@@ -145,6 +238,25 @@ func   FF      +344.0 ps  +344.4 ps   −0.4 ps     +9.2 ps   +9.0 ps     +0.1 p
 shift  SS      +965.4 ps  +965.4 ps   0.0 ps      +37.0 ps  +29.7 ps    +7.3 ps
 shift  FF      +992.2 ps  +992.2 ps   0.0 ps      +11.4 ps  +9.0 ps     +2.4 ps
 =====  ======  =========  ==========  ==========  ========  ==========  ==========
+
+The ECO revisions, each against its own sign-off (runs R05 to R07), give:
+
+========  =====  ======  ==========  ==========  ==========  ==========
+Revision  Mode   Corner  Setup       Difference  Hold        Difference
+========  =====  ======  ==========  ==========  ==========  ==========
+eco_a     func   SS      +50.4 ps    0.0 ps      +29.7 ps    0.0 ps
+eco_a     func   FF      +344.0 ps   −0.6 ps     +9.2 ps     +0.1 ps
+eco_a     shift  SS      +965.4 ps   0.0 ps      +36.9 ps    +7.3 ps
+eco_a     shift  FF      +992.2 ps   0.0 ps      +11.4 ps    +2.4 ps
+eco_b     func   SS      +50.2 ps    0.0 ps      +29.7 ps    0.0 ps
+eco_b     func   FF      +343.8 ps   0.0 ps      +8.2 ps     0.0 ps
+eco_b     shift  SS      +965.4 ps   0.0 ps      +37.0 ps    +7.3 ps
+eco_b     shift  FF      +992.2 ps   0.0 ps      +8.2 ps     0.0 ps
+eco_ab    func   SS      +50.2 ps    0.0 ps      +29.7 ps    0.0 ps
+eco_ab    func   FF      +344.2 ps   −0.2 ps     +8.0 ps     0.0 ps
+eco_ab    shift  SS      +965.4 ps   0.0 ps      +36.7 ps    +7.0 ps
+eco_ab    shift  FF      +992.2 ps   0.0 ps      +8.0 ps     0.0 ps
+========  =====  ======  ==========  ==========  ==========  ==========
 
 Shift hold reads better than at sign-off because of the kit's clock gates. In shift mode
 ``scan_en`` holds their test enable high, and with the kit's Liberty OpenSTA then passes no clock

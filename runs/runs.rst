@@ -79,6 +79,16 @@ ideal and the parasitics are estimated from placement.
      - 0
      - 0
      - 20,394 core
+   * - R07
+     - afc45cf
+     - eco_ab: ECO A then ECO B on R04, routed, GDS, whole sign-off
+     - 54,408 (+194)
+     - +50.2
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 20,394 core
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -91,3 +101,4 @@ Records:
 * `R04: clock trees, routing and the first whole sign-off <r04_routed_signoff.rst>`_
 * `R05: ECO A on the routed base <r05_eco_a.rst>`_
 * `R06: ECO B on the routed base <r06_eco_b.rst>`_
+* `R07: both ECOs on the routed base <r07_eco_ab.rst>`_

@@ -43,6 +43,29 @@ terrapin_cfr_eco_a,setup_slack_ns,0.05038
 terrapin_cfr_eco_a,synth_cells,50244
 terrapin_cfr_eco_a,timed_endpoints,50025
 terrapin_cfr_eco_a,wire_length_um,209114
+terrapin_cfr_eco_ab,bench_cycles,3547
+terrapin_cfr_eco_ab,bench_full_end_ns,2562.31
+terrapin_cfr_eco_ab,bench_full_start_ns,1747.91
+terrapin_cfr_eco_ab,bench_idle_end_ns,3152.75
+terrapin_cfr_eco_ab,bench_idle_start_ns,2745.55
+terrapin_cfr_eco_ab,bench_latency_cycles,156
+terrapin_cfr_eco_ab,bench_samples_per_cycle,4
+terrapin_cfr_eco_ab,cell_area_um2,8667.24
+terrapin_cfr_eco_ab,core_area_um2,20393.9
+terrapin_cfr_eco_ab,die_area_um2,21721.3
+terrapin_cfr_eco_ab,eco_cells_changed,194
+terrapin_cfr_eco_ab,eco_moved_share,0
+terrapin_cfr_eco_ab,excepted_endpoints,540
+terrapin_cfr_eco_ab,exceptions,7
+terrapin_cfr_eco_ab,hold_slack_ns,0.008005
+terrapin_cfr_eco_ab,max_delays_ns,1.0172
+terrapin_cfr_eco_ab,multicycles,1
+terrapin_cfr_eco_ab,period_ns,1.0172
+terrapin_cfr_eco_ab,power_mw,31.2565
+terrapin_cfr_eco_ab,setup_slack_ns,0.050152
+terrapin_cfr_eco_ab,synth_cells,50357
+terrapin_cfr_eco_ab,timed_endpoints,50089
+terrapin_cfr_eco_ab,wire_length_um,210205
 terrapin_cfr_eco_b,bench_cycles,3547
 terrapin_cfr_eco_b,bench_full_end_ns,2562.31
 terrapin_cfr_eco_b,bench_full_start_ns,1747.91
