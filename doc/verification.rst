@@ -73,13 +73,17 @@ The sign-off's mutant draw catches 29 of 30 mutants over all modules and 20 of 2
 logic. The survivor holds the enable of the 128x64 high during a restart
 (``rtl/iq_delay.sv``, ``ram_enable``). Words written then are written again before any of them is
 read, and reads during a restart reach no valid slot, so no test at the ports can see it. All runs
-together cover every line and branch of the RTL.
+together cover every line and branch of the RTL, and in each revision every line and branch of
+its patched RTL, with the same survivor (runs R05 to R07).
 
 Open items
 ----------
 
-* DR-16: a revision with both ECOs is not built yet. Its test is the full testbench on the patched
-  RTL, an equivalence proof of the combined patch, and a whole sign-off of the combined revision.
+* In ``eco_a`` and ``eco_ab`` the test of change A keeps its random peaks below table entry 13,
+  because with a table entry never written the four-state simulation leaves the backward pass
+  unknown where the model still decides the value. The ``m_iq`` comparison of the change-B
+  testbench skips a bit that the model itself leaves unknown, which happens only for an unwritten
+  table entry.
 * Runs from a random start state: in the simulator with a random start, the gearbox and table
   assertions fire in the two edges before the first reset has passed its synchronizer, so the
   testbench runs on the RTL start from zero. The sign-off's netlist runs (three random starts and
