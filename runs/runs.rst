@@ -89,6 +89,16 @@ ideal and the parasitics are estimated from placement.
      - 0
      - 0
      - 20,394 core
+   * - R08
+     - 2cb2311
+     - base under the new locked limits, whole sign-off
+     - 54,224
+     - +50.4
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 20,394 core
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -102,3 +112,4 @@ Records:
 * `R05: ECO A on the routed base <r05_eco_a.rst>`_
 * `R06: ECO B on the routed base <r06_eco_b.rst>`_
 * `R07: both ECOs on the routed base <r07_eco_ab.rst>`_
+* `R08: the base under the frozen outline goal <r08_base_outline_goal.rst>`_
