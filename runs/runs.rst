@@ -90,7 +90,7 @@ ideal and the parasitics are estimated from placement.
      - 0
      - 20,394 core
    * - R08
-     - 2cb2311
+     - afc45cf
      - base under the new locked limits, whole sign-off
      - 54,224
      - +50.4
