@@ -20,12 +20,10 @@ define handoff_rules
 $(HANDOFF_DIR)/$(1)/logs $(HANDOFF_DIR)/$(1)/check:
 	mkdir -p $$@
 
-# The layout is built when a file of it is missing, and otherwise only read, so that no view
-# reruns a layout or ECO stage. A change of its content reruns the views through this sum.
+# The views follow the final layout of the revision, which its own content-stamped stages keep,
+# and a change of the layout's content reruns them through this sum.
 HANDOFF_INPUTS_$(1) := $(foreach file,odb def v gds,$(HANDOFF_FINAL_$(1))/terrapin_cfr.$(file)) $(HANDOFF_ROUTE_SPEF_$(1))
-HANDOFF_MISSING_$(1) := $(filter-out $(wildcard $(HANDOFF_INPUTS_$(1))),$(HANDOFF_INPUTS_$(1)))
-$(HANDOFF_DIR)/$(1)/inputs.sha256: FORCE $(if $(HANDOFF_MISSING_$(1)),$(HANDOFF_FINAL_$(1))/terrapin_cfr.gds) \
-    | $(HANDOFF_DIR)/$(1)/logs
+$(HANDOFF_DIR)/$(1)/inputs.sha256: FORCE $(HANDOFF_FINAL_$(1))/terrapin_cfr.gds | $(HANDOFF_DIR)/$(1)/logs
 	@sha256sum $$(HANDOFF_INPUTS_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
