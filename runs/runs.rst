@@ -99,6 +99,16 @@ ideal and the parasitics are estimated from placement.
      - 0
      - 0
      - 20,394 core
+   * - R09
+     - 47776d2
+     - release 1.0: all four revisions from a clean clone, whole sign-offs and release bars
+     - 54,224 to 54,408
+     - +50.2
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 20,394 core
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -113,3 +123,7 @@ Records:
 * `R06: ECO B on the routed base <r06_eco_b.rst>`_
 * `R07: both ECOs on the routed base <r07_eco_ab.rst>`_
 * `R08: the base under the frozen outline goal <r08_base_outline_goal.rst>`_
+* `R09: release run of 1.0 <r09_release_1_0.rst>`_
+
+``final_databases.sha256`` holds the sums of the four final DEFs as signed off, written by
+``make record-rebuilt``.
