@@ -53,8 +53,13 @@ set window 18
 if {[info exists env(WINDOW)]} { set window $env(WINDOW) }
 read_rtl -top terrapin_cfr -parameter WINDOW=$window {*}[lsort [glob rtl/*.sv]]
 
-read_sdc -read_dir /opt/signoff constraints/terrapin_cfr_func.sdc
-read_sdc constraints/terrapin_cfr_margins.sdc
+# constraints: the base's unless a speed grade names its own
+set sdc constraints/terrapin_cfr_func.sdc
+set margins constraints/terrapin_cfr_margins.sdc
+if {[info exists env(SYNTH_SDC)]} { set sdc $env(SYNTH_SDC) }
+if {[info exists env(SYNTH_MARGINS)]} { set margins $env(SYNTH_MARGINS) }
+read_sdc -read_dir /opt/signoff $sdc
+read_sdc $margins
 
 synthesize -stages $out/eqcheck/hints
 

@@ -9,9 +9,10 @@ SIM ?= $(POPPY) sim
 
 WINDOW ?= 18
 NLDM ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/terrapin_cfr.v
-FINAL_NETLIST := build/final/terrapin_cfr.v
+FINAL_DIR ?= build/final
+FINAL_NETLIST = $(FINAL_DIR)/terrapin_cfr.v
 
 .PHONY: synth equivalence FORCE
 
@@ -20,8 +21,8 @@ $(SYNTH_DIR)/window: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@echo $(WINDOW) | cmp -s - $@ || echo $(WINDOW) > $@
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/terrapin_cfr_func.sdc constraints/terrapin_cfr_margins.sdc $(wildcard rtl/*.sv) $(SYNTH_DIR)/window
-	WINDOW=$(WINDOW) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+$(SYNTH_NETLIST): tools/synth.tcl $(SDC) $(MARGINS) $(wildcard rtl/*.sv) $(SYNTH_DIR)/window
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SDC) SYNTH_MARGINS=$(MARGINS) WINDOW=$(WINDOW) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/reports/cell_summary.txt
@@ -83,7 +84,9 @@ scan-shift-refuses: $(PNR_DIR)/8_detail_place.v $(PNR_DIR)/scan_chains.txt $(SCA
 
 # a layout's netlist against the RTL, in functional mode: scan_en held at 0 and the scan outputs,
 # which the RTL ties low, taken off both sides
-PLACED_NETLIST := build/pnr/8_detail_place.v
+PLACED_NETLIST = $(PNR_DIR)/8_detail_place.v
+EQCHECK_PLACED_DIR ?= build/eqcheck_placed
+EQCHECK_FINAL_DIR ?= build/eqcheck_final
 REFERENCE_LIBS = --lib $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28,--lib $(NLDM)/$(macro).lib)
 
@@ -103,10 +106,10 @@ endef
 
 .PHONY: equivalence-placed equivalence-final
 equivalence-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	$(call layout_equivalence,$(PLACED_NETLIST),build/eqcheck_placed)
+	$(call layout_equivalence,$(PLACED_NETLIST),$(EQCHECK_PLACED_DIR))
 
 equivalence-final: $(FINAL_NETLIST) $(SYNTH_NETLIST)
-	$(call layout_equivalence,$(FINAL_NETLIST),build/eqcheck_final)
+	$(call layout_equivalence,$(FINAL_NETLIST),$(EQCHECK_FINAL_DIR))
 
 # four-state reset run of the design given as sources or a netlist with its cells
 reset_x_run = $(SIM) --threads 4 --build-threads 4 $(1) rtl/models/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
