@@ -5,14 +5,16 @@ SHELL := /bin/bash
 
 NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/terrapin_cfr_func.sdc
-MARGINS := constraints/terrapin_cfr_margins.sdc
+MARGINS ?= constraints/terrapin_cfr_margins.sdc
 PNR_DIR ?= build/pnr
 SCAN_DIR ?= build/scan
-export NETLIST SDC PNR_DIR
+# a speed grade's own flow settings, read after the base's (empty for the base)
+GRADE_SETTINGS ?=
+export NETLIST SDC PNR_DIR GRADE_SETTINGS
 
 include tools/tools.mk
 
-FLOW_SHARED := flow/settings.tcl flow/common.tcl $(MARGINS)
+FLOW_SHARED := flow/settings.tcl flow/common.tcl $(MARGINS) $(GRADE_SETTINGS)
 LAYOUT_VIEWER := openroad -no_init -exit
 
 .PHONY: floorplan place report pictures check-floorplan check-floorplan-refuses check-report-refuses ci-flow ci FORCE
@@ -219,8 +221,14 @@ macro-views: $(MACRO_VIEWS)
 power-sources: $(PNR_DIR)/5_power.odb
 	python3 scripts/power_sources.py $(PNR_DIR)/5_power.def signoff/power.toml
 
+# the fast grade's: its own grid, and the macros' power at its clock rate (1105.92 / 983.04)
+.PHONY: power-sources-fast
+power-sources-fast:
+	$(MAKE) --no-print-directory $(FAST) floorplan
+	python3 scripts/power_sources.py build/fast/pnr/5_power.def signoff/power_fast.toml 1.125
+
 # sign-off checks that need only the sources, and the constraints on the placed layout
-SIGNOFF_CONFIG := signoff/terrapin_cfr.toml
+SIGNOFF_CONFIG ?= signoff/terrapin_cfr.toml
 
 .PHONY: signoff-function signoff-early equivalence-all
 signoff-function: $(MACRO_VIEWS)
@@ -246,7 +254,7 @@ ci:
 # own checks of the targets that the sign-off command does not measure
 # They read the routed layout, or the placed one until the routed one exists. The clock tree is
 # measured on the latest layout that has one.
-OWN_DIR := build/own
+OWN_DIR ?= build/own
 OPENROAD := openroad -no_init -threads 4 -exit
 SAIF_SCOPE := workload_window/bench/dut
 NETLIST_CELLS := $(SCAN_DIR)/cells.v tests/cells/clock_gates.sv
@@ -478,6 +486,34 @@ $(foreach rev,$(ECO_REVISIONS),own-checks-$(rev)): own-checks-%: build/rev/%/fin
 $(foreach rev,$(ECO_REVISIONS),own-refuse-frozen-$(rev)): own-refuse-frozen-%: build/rev/%/final/terrapin_cfr.def
 	$(MAKE) --no-print-directory own-refuse-frozen $(call REVISION_OWN,$*)
 include handoff.mk
+
+# fast speed grade
+# The grade is the base's frozen sources built again at 1105.92 MHz into build/fast, with its own
+# constraints and flow settings; each base target runs on it through these variables, as
+# make fast-TARGET (make fast-place, make fast-own-checks, make fast-signoff-early).
+FAST := SYNTH_DIR=build/fast/synth NETLIST=build/fast/synth/terrapin_cfr.v PNR_DIR=build/fast/pnr FINAL_DIR=build/fast/final \
+  SCAN_DIR=build/fast/scan OWN_DIR=build/fast/own EQCHECK_PLACED_DIR=build/fast/eqcheck_placed \
+  EQCHECK_FINAL_DIR=build/fast/eqcheck_final SDC=constraints/terrapin_cfr_fast_func.sdc \
+  MARGINS=constraints/terrapin_cfr_fast_margins.sdc GRADE_SETTINGS=flow/fast_settings.tcl \
+  SIGNOFF_CONFIG=signoff/terrapin_cfr_fast.toml
+
+ifeq ($(GRADE_SETTINGS),)
+.PHONY: fast
+fast: build/fast/final/terrapin_cfr.gds build/fast/design.json
+	$(MAKE) --no-print-directory $(FAST) pictures build/fast/pnr/routed.png
+
+# the sub-make keeps every stage's content stamp, so this reruns only what changed
+build/fast/final/terrapin_cfr.gds: FORCE
+	$(MAKE) --no-print-directory $(FAST) synth gds
+
+fast-%: FORCE
+	$(MAKE) --no-print-directory $(FAST) $*
+
+# the sign-off's description of the grade: the base's, with the grade's clocks
+build/fast/design.json: design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json 0.9042 1.8084 $@
+endif
 
 # forward loop slack of each lane at the slow corner, read from a revision's hand-off views
 .PHONY: $(foreach rev,base $(ECO_REVISIONS),loop-slack-$(rev))

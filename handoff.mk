@@ -15,6 +15,22 @@ $(foreach rev,$(filter-out base,$(HANDOFF_REVISIONS)),$(eval HANDOFF_SIGNOFF_$(r
 
 # 2% of the clk_dfe period
 HANDOFF_TOLERANCE_PS := 20.3
+$(foreach rev,$(HANDOFF_REVISIONS),$(eval HANDOFF_TOLERANCE_PS_$(rev) := $(HANDOFF_TOLERANCE_PS)))
+
+# The revisions of 1.0 take the base's constraints and settings; a speed grade names its own.
+$(foreach rev,$(HANDOFF_REVISIONS),$(eval HANDOFF_SDC_STEM_$(rev) := constraints/terrapin_cfr_))
+$(foreach rev,$(HANDOFF_REVISIONS),$(eval HANDOFF_GRADE_$(rev) :=))
+
+# the fast speed grade, built into build/fast at 904.2 ps
+HANDOFF_REVISIONS += fast
+HANDOFF_FINAL_fast := build/fast/final
+HANDOFF_ROUTE_SPEF_fast := build/fast/pnr/10_route.spef
+HANDOFF_SIGNOFF_fast := build/signoff/terrapin_cfr_fast
+HANDOFF_TOLERANCE_PS_fast := 18.1
+HANDOFF_SDC_STEM_fast := constraints/terrapin_cfr_fast_
+HANDOFF_GRADE_fast := SDC=constraints/terrapin_cfr_fast_func.sdc GRADE_SETTINGS=flow/fast_settings.tcl
+HANDOFF_GRADE_FILES_fast := constraints/terrapin_cfr_fast_func.sdc constraints/terrapin_cfr_fast_margins.sdc \
+  flow/fast_settings.tcl
 
 define handoff_rules
 $(HANDOFF_DIR)/$(1)/logs $(HANDOFF_DIR)/$(1)/check:
@@ -32,8 +48,8 @@ $(HANDOFF_DIR)/$(1)/terrapin_cfr.odb $(HANDOFF_DIR)/$(1)/terrapin_cfr.v $(HANDOF
 	cp $(HANDOFF_FINAL_$(1))/$$* $$@
 
 $(HANDOFF_DIR)/$(1)/terrapin_cfr_%.lib: flow/views.tcl flow/settings.tcl flow/common.tcl $(SDC) $(MARGINS) \
-    $(HANDOFF_DIR)/$(1)/inputs.sha256
-	VIEW_CORNER=$$* VIEW_DATABASE=$(HANDOFF_FINAL_$(1))/terrapin_cfr.odb VIEW_SPEF=$(HANDOFF_ROUTE_SPEF_$(1)) \
+    $(HANDOFF_GRADE_FILES_$(1)) $(HANDOFF_DIR)/$(1)/inputs.sha256
+	$(HANDOFF_GRADE_$(1)) VIEW_CORNER=$$* VIEW_DATABASE=$(HANDOFF_FINAL_$(1))/terrapin_cfr.odb VIEW_SPEF=$(HANDOFF_ROUTE_SPEF_$(1)) \
 	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) $(PNR) flow/views.tcl > $(HANDOFF_DIR)/$(1)/logs/views_$$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/views_$$*.log; exit 1; }
 
@@ -46,10 +62,10 @@ $(HANDOFF_DIR)/$(1)/terrapin_cfr_%.spef: flow/extract.tcl flow/settings.tcl $(HA
 
 # The written constraints must not call the sign-off's clock arrival procedures, which the top
 # level lacks.
-$(HANDOFF_DIR)/$(1)/terrapin_cfr_%.sdc: flow/handoff_sdc.tcl constraints/terrapin_cfr_%.sdc \
+$(HANDOFF_DIR)/$(1)/terrapin_cfr_%.sdc: flow/handoff_sdc.tcl $(HANDOFF_SDC_STEM_$(1))%.sdc \
     $(HANDOFF_DIR)/$(1)/inputs.sha256
 	HANDOFF_DATABASE=$(HANDOFF_FINAL_$(1))/terrapin_cfr.odb HANDOFF_SPEF=$(HANDOFF_ROUTE_SPEF_$(1)) \
-	  HANDOFF_MODE_SDC=constraints/terrapin_cfr_$$*.sdc HANDOFF_SDC=$$@ \
+	  HANDOFF_MODE_SDC=$(HANDOFF_SDC_STEM_$(1))$$*.sdc HANDOFF_SDC=$$@ \
 	  $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/sdc_$$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/sdc_$$*.log; rm -f $$@; exit 1; }
 	@if grep -n 'opt/signoff\|at_mean_arrival\|mean_clock_arrival\|^ *source ' $$@; then \
@@ -85,7 +101,7 @@ $(HANDOFF_DIR)/$(1)/check/%_FF.tsv: scripts/check_handoff.tcl $(HANDOFF_DIR)/$(1
 
 handoff-check-$(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(HANDOFF_DIR)/$(1)/check/$(mode)_$(corner).tsv))
 	python3 scripts/compare_handoff.py --results $(HANDOFF_DIR)/$(1)/check --signoff $(HANDOFF_SIGNOFF_$(1)) \
-	  --tolerance $(HANDOFF_TOLERANCE_PS) --table $(HANDOFF_DIR)/$(1)/check/table.txt \
+	  --tolerance $(HANDOFF_TOLERANCE_PS_$(1)) --table $(HANDOFF_DIR)/$(1)/check/table.txt \
 	  $(foreach mode,$(HANDOFF_MODES),$(mode)/SS $(mode)/FF)
 endef
 $(foreach rev,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(rev))))

@@ -1,4 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
+# a speed grade's settings, read after the base's, change only what they name
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 set_thread_count $thread_count
 
 proc read_libraries {} {

@@ -10,7 +10,12 @@ POINTS_PER_STRAP = 5
 FIRST_SITE = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 MACRO_MW = {"fakeregfile_128x64": 1.5, "fakeregfile_64x64": 1.0, "fakeram7_64x28": 0.6}
 
+# An optional third argument scales the macros' power to a speed grade's clock rate, since the
+# specification gives it at 983.04 MHz and the macros' power is taken as switching power.
+if len(sys.argv) not in (3, 4):
+    sys.exit("usage: power_sources.py DEF TOML [MACRO_CLOCK_SCALE]")
 def_path, toml_path = sys.argv[1:3]
+macro_scale = float(sys.argv[3]) if len(sys.argv) == 4 else 1.0
 text = open(def_path).read()
 scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [float(value) / scale for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -47,7 +52,12 @@ for net, (first_x, first_y) in FIRST_SITE.items():
     lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
 
 lines.append("")
-lines.append("# the specification's estimates; the macros' Liberty views are read without power of their own")
+if macro_scale == 1.0:
+    lines.append("# the specification's estimates; the macros' Liberty views are read without power of their own")
+else:
+    lines.append(f"# the specification's estimates at 983.04 MHz times {macro_scale:g} for the clock rate; the macros'")
+    lines.append("# Liberty views are read without power of their own")
 for macro, power in MACRO_MW.items():
-    lines.append(f"macro_mw.{macro} = {power}")
+    value = power if macro_scale == 1.0 else round(power * macro_scale, 4)
+    lines.append(f"macro_mw.{macro} = {value}")
 open(toml_path, "w").write("\n".join(lines) + "\n")

@@ -4,14 +4,6 @@ patience = 4
 # time every path between them
 related_clocks = [["clk_dfe", "clk_in"]]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/terrapin_cfr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/terrapin_cfr_shift.sdc"]
-
 # The macros are read through copies of the kit's typical views without power of their own
 # (scripts/macro_power_views.py), and power.toml adds the specification's power of each.
 

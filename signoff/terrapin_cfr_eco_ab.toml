@@ -1,4 +1,4 @@
-include = ["signoff/terrapin_cfr.limits.toml", "signoff/power.toml", "signoff/terrapin_cfr.shared.toml"]
+include = ["signoff/terrapin_cfr.limits.toml", "signoff/power.toml", "signoff/terrapin_cfr.shared.toml", "signoff/terrapin_cfr.modes.toml"]
 design = "build/rev/eco_ab/src/design.json"
 
 [files]
