@@ -512,7 +512,7 @@ fast-%: FORCE
 # the sign-off's description of the grade: the base's, with the grade's clocks
 build/fast/design.json: design.json scripts/grade_design.py
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py design.json 0.9042 1.8084 $@
+	python3 scripts/grade_design.py design.json 0.9042 1.8084 constraints/terrapin_cfr_fast_func.sdc $@
 endif
 
 # forward loop slack of each lane at the slow corner, read from a revision's hand-off views

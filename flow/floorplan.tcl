@@ -37,9 +37,14 @@ set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 
 # Rows come in whole multiples of the lane count so every lane band is the same number of rows.
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set sites [expr {round($core_width / $site_width)}]
-set rows [expr {$lane_count * round($aspect_ratio * $core_width / $row_height / $lane_count)}]
+# A speed grade that takes the base's outline names its core in sites and rows instead.
+if {[info exists core_grid]} {
+  lassign $core_grid sites rows
+} else {
+  set core_width [expr {sqrt($core_area / $aspect_ratio)}]
+  set sites [expr {round($core_width / $site_width)}]
+  set rows [expr {$lane_count * round($aspect_ratio * $core_width / $row_height / $lane_count)}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

@@ -2,15 +2,18 @@
 # A class is the pair of the start and end registers' places (unit and register, lane numbers
 # and bit indices dropped). For each it prints the endpoints that miss, the worst slack and the
 # longest chain of cells among them.
-# inputs: PATHS_NETLIST, PATHS_SPEF, PATHS_SDC (the grade's constraints), PATHS_OUT
+# inputs: PATHS_SDC (the grade's constraints), PATHS_OUT, and either a routed layout as
+# PATHS_NETLIST with PATHS_SPEF (in the timer) or a placed database as PATHS_DB, whose wires are
+# estimated from placement (in the layout tool)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach name {PATHS_NETLIST PATHS_SPEF PATHS_SDC PATHS_OUT} {
+set layout [expr {[info exists ::env(PATHS_DB)] ? {PATHS_DB} : {PATHS_NETLIST PATHS_SPEF}}]
+foreach name [concat $layout PATHS_SDC PATHS_OUT] {
   if {![info exists ::env($name)]} {
     puts "FAIL $name is not set"
     exit 1
   }
 }
-foreach file [list $::env(PATHS_NETLIST) $::env(PATHS_SPEF) {*}$::env(PATHS_SDC)] {
+foreach file [concat [lmap name $layout {set ::env($name)}] $::env(PATHS_SDC)] {
   if {![file readable $file]} {
     puts "FAIL missing input $file"
     exit 1
@@ -26,10 +29,19 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28} {
   read_liberty $lib_dir/$macro.lib
 }
-read_verilog $::env(PATHS_NETLIST)
-link_design terrapin_cfr
-read_spef $::env(PATHS_SPEF)
+if {[info exists ::env(PATHS_DB)]} {
+  read_db $::env(PATHS_DB)
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+} else {
+  read_verilog $::env(PATHS_NETLIST)
+  link_design terrapin_cfr
+  read_spef $::env(PATHS_SPEF)
+}
+set ::clock_tree_built [expr {[info exists ::env(PATHS_TREE_BUILT)] ? $::env(PATHS_TREE_BUILT) : 1}]
 foreach sdc $::env(PATHS_SDC) { read_sdc $sdc }
+if {[info exists ::env(PATHS_DB)]} {
+  estimate_parasitics -placement
+}
 
 proc place_of {pin} {
   if {[get_property $pin is_port]} {
