@@ -119,13 +119,15 @@ reset_x_run = $(SIM) --threads 4 --build-threads 4 $(1) rtl/models/*.sv tb/cells
 # A revision passes the lists of its patched copy in BENCH_LIST and WORKLOAD_LIST.
 BENCH_LIST ?= tb/terrapin_tb.f
 WORKLOAD_LIST ?= tests/power/workload_netlist.f
+# a speed grade passes its clock period here
+BENCH_PLUSARGS ?=
 WINDOW_RUN = $(SIM) --threads 4 --build-threads 4 -f $(WORKLOAD_LIST) $(NETLIST_CELLS) \
-  --top workload_window +test=workload --activity-scope workload_window.bench.dut
+  --top workload_window +test=workload $(BENCH_PLUSARGS) --activity-scope workload_window.bench.dut
 
 # The window times come from the workload on the RTL, and the simulator takes a window's start in
 # picoseconds. Each netlist run stops at the end of its window and must print the same start.
 define workload_activity
-$(SIM) --threads 4 --build-threads 4 -f $(BENCH_LIST) --top terrapin_tb +test=workload > $(2)/rtl.log 2>&1 \
+$(SIM) --threads 4 --build-threads 4 -f $(BENCH_LIST) --top terrapin_tb +test=workload $(BENCH_PLUSARGS) > $(2)/rtl.log 2>&1 \
   || { tail -n 20 $(2)/rtl.log; exit 1; }
 @for window in full idle; do \
   start=$$(awk -v name=$${window}_start_ns '$$1 == "FIGURE" && $$2 == name { print $$3 }' $(2)/rtl.log); \
