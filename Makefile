@@ -50,7 +50,9 @@ $(PNR_DIR)/2_macros.odb: $(PNR_DIR)/macros.sha256
 
 # The scan stages rewrite the database of the stage they follow, which the next stage reads,
 # so each runs in the same recipe as that stage and never on its own output.
-$(eval $(call stamp,pins,flow/pins.tcl $(FLOW_SHARED) $(PNR_DIR)/2_macros.odb))
+# a grade takes its pins from the base's final layout, named here as well as in its settings
+PIN_SOURCE ?=
+$(eval $(call stamp,pins,flow/pins.tcl $(FLOW_SHARED) $(PNR_DIR)/2_macros.odb $(PIN_SOURCE)))
 $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(FLOW_SHARED)))
 $(PNR_DIR)/3_pins.odb: $(PNR_DIR)/pins.sha256 $(PNR_DIR)/scan_swap.sha256
 	$(call run_stage,pins)
@@ -242,14 +244,16 @@ signoff-function-revisions: $(MACRO_VIEWS) rev-sources
 	    --out build/signoff/function_$$rev || status=1; \
 	done; exit $$status
 
+EARLY_OUT ?= build/signoff/early
 signoff-early: $(PNR_DIR)/8_detail_place.odb $(MACRO_VIEWS)
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/8_detail_place.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/8_detail_place.def --out $(EARLY_OUT)
 
 equivalence-all: equivalence equivalence-placed
 
 # every step runs, and the last line counts them
 ci:
-	@bash scripts/ci_steps.sh signoff-function signoff-function-revisions synth ci-flow equivalence-all signoff-early
+	@bash scripts/ci_steps.sh signoff-function signoff-function-revisions synth ci-flow equivalence-all signoff-early \
+	  ci-fast
 
 # own checks of the targets that the sign-off command does not measure
 # They read the routed layout, or the placed one until the routed one exists. The clock tree is
@@ -364,7 +368,7 @@ own-checks-refuse:
 # the whole sign-off of the level from its sources: layout to GDS, views, the sign-off command
 # and the project's own checks, all run even when one fails
 .PHONY: signoff
-signoff: synth layout views $(MACRO_VIEWS)
+signoff: synth layout views $(MACRO_VIEWS) build/fast/design.json
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
@@ -376,6 +380,13 @@ signoff: synth layout views $(MACRO_VIEWS)
 	      handoff-check-$$rev loop-slack-$$rev; do \
 	      $(MAKE) --no-print-directory $$target || status=1; \
 	    done; \
+	  done; \
+	  signoff run signoff/terrapin_cfr_fast.toml || status=1; \
+	  for target in own-checks scan-shift-final equivalence equivalence-final; do \
+	    $(MAKE) --no-print-directory $(FAST) $$target || status=1; \
+	  done; \
+	  for target in handoff-check-fast loop-slack-fast loop-reserve-refuses; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
 	  done; \
 	  exit $$status
 
@@ -495,7 +506,8 @@ FAST := SYNTH_DIR=build/fast/synth NETLIST=build/fast/synth/terrapin_cfr.v PNR_D
   SCAN_DIR=build/fast/scan OWN_DIR=build/fast/own EQCHECK_PLACED_DIR=build/fast/eqcheck_placed \
   EQCHECK_FINAL_DIR=build/fast/eqcheck_final SDC=constraints/terrapin_cfr_fast_func.sdc \
   MARGINS=constraints/terrapin_cfr_fast_margins.sdc GRADE_SETTINGS=flow/fast_settings.tcl \
-  SIGNOFF_CONFIG=signoff/terrapin_cfr_fast.toml
+  PIN_SOURCE=build/final/terrapin_cfr.def BENCH_PLUSARGS=+period_ns=0.9042 \
+  SIGNOFF_CONFIG=signoff/terrapin_cfr_fast.toml EARLY_OUT=build/signoff/early_fast
 
 ifeq ($(GRADE_SETTINGS),)
 .PHONY: fast
@@ -503,11 +515,17 @@ fast: build/fast/final/terrapin_cfr.gds build/fast/design.json
 	$(MAKE) --no-print-directory $(FAST) pictures build/fast/pnr/routed.png
 
 # the sub-make keeps every stage's content stamp, so this reruns only what changed
-build/fast/final/terrapin_cfr.gds: FORCE
+build/fast/final/terrapin_cfr.gds: FORCE $(FINAL_DIR)/terrapin_cfr.def
 	$(MAKE) --no-print-directory $(FAST) synth gds
 
 fast-%: FORCE
 	$(MAKE) --no-print-directory $(FAST) $*
+
+# CI: the grade's synthesis and placement, whose pins come from the base's final layout, and
+# the sign-off's early checks on them
+.PHONY: ci-fast
+ci-fast: $(FINAL_DIR)/terrapin_cfr.def build/fast/design.json $(MACRO_VIEWS)
+	$(MAKE) --no-print-directory $(FAST) synth report signoff-early
 
 # the sign-off's description of the grade: the base's, with the grade's clocks
 build/fast/design.json: design.json scripts/grade_design.py
@@ -516,19 +534,33 @@ build/fast/design.json: design.json scripts/grade_design.py
 endif
 
 # forward loop slack of each lane at the slow corner, read from a revision's hand-off views
-.PHONY: $(foreach rev,base $(ECO_REVISIONS),loop-slack-$(rev))
-$(foreach rev,base $(ECO_REVISIONS),loop-slack-$(rev)): loop-slack-%: views-%
-	LOOP_NETLIST=$(HANDOFF_DIR)/$*/terrapin_cfr.v LOOP_SPEF=$(HANDOFF_DIR)/$*/terrapin_cfr_slow.spef \
+# The fast grade must keep change A's reserve of 150 ps on every path into the loop register.
+LOOP_RESERVE_fast := LOOP_RESERVE_PS=150
+.PHONY: $(foreach rev,base $(ECO_REVISIONS) fast,loop-slack-$(rev)) loop-reserve-refuses
+$(foreach rev,base $(ECO_REVISIONS) fast,loop-slack-$(rev)): loop-slack-%: views-%
+	$(LOOP_RESERVE_$*) LOOP_NETLIST=$(HANDOFF_DIR)/$*/terrapin_cfr.v LOOP_SPEF=$(HANDOFF_DIR)/$*/terrapin_cfr_slow.spef \
 	  LOOP_SDC=$(HANDOFF_DIR)/$*/terrapin_cfr_func.sdc $(HANDOFF_TIMER) scripts/loop_slack.tcl \
 	  > $(HANDOFF_DIR)/$*/loop_slack.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/$*/loop_slack.log; exit 1; }
 	@grep -h '^lane\|^FAIL' $(HANDOFF_DIR)/$*/loop_slack.log | tee $(HANDOFF_DIR)/$*/loop_slack.txt
 	@test $$(grep -c '^lane' $(HANDOFF_DIR)/$*/loop_slack.txt) = 4
 
+# the reserve check, asked for 300 ps on the fast grade, must refuse it
+loop-reserve-refuses: views-fast
+	@if LOOP_RESERVE_PS=300 LOOP_NETLIST=$(HANDOFF_DIR)/fast/terrapin_cfr.v LOOP_SPEF=$(HANDOFF_DIR)/fast/terrapin_cfr_slow.spef \
+	    LOOP_SDC=$(HANDOFF_DIR)/fast/terrapin_cfr_func.sdc $(HANDOFF_TIMER) scripts/loop_slack.tcl \
+	    > $(HANDOFF_DIR)/fast/loop_reserve_refused.log 2>&1; then \
+	  echo "the reserve check passed a reserve of 300 ps"; exit 1; \
+	fi
+	@grep -q '^FAIL lane .*under the reserve of 300 ps' $(HANDOFF_DIR)/fast/loop_reserve_refused.log \
+	  || { echo "the reserve check refused for another reason"; tail -n 5 $(HANDOFF_DIR)/fast/loop_reserve_refused.log; exit 1; }
+	@echo "reserve check refuses 300 ps: $$(grep -m1 '^FAIL' $(HANDOFF_DIR)/fast/loop_reserve_refused.log)"
+
 # release
 # runs/final_databases.sha256 holds the sums of the final DEF of every revision as signed off,
 # and a rebuild from a clean checkout must give the same files.
 REBUILT_SUMS := runs/final_databases.sha256
-FINAL_DEFS := $(FINAL_DIR)/terrapin_cfr.def $(foreach rev,$(ECO_REVISIONS),build/rev/$(rev)/final/terrapin_cfr.def)
+FINAL_DEFS := $(FINAL_DIR)/terrapin_cfr.def $(foreach rev,$(ECO_REVISIONS),build/rev/$(rev)/final/terrapin_cfr.def) \
+  build/fast/final/terrapin_cfr.def
 
 .PHONY: check-rebuilt record-rebuilt release
 check-rebuilt:
@@ -540,7 +572,8 @@ record-rebuilt:
 # the sign-off's release bars on every configuration, after make signoff
 release:
 	@status=0; \
-	  for config in $(SIGNOFF_CONFIG) $(foreach rev,$(ECO_REVISIONS),signoff/terrapin_cfr_$(rev).toml); do \
+	  for config in $(SIGNOFF_CONFIG) $(foreach rev,$(ECO_REVISIONS),signoff/terrapin_cfr_$(rev).toml) \
+	    signoff/terrapin_cfr_fast.toml; do \
 	    signoff run $$config --release --out build/signoff/release_$$(basename $$config .toml) || status=1; \
 	  done; \
 	  $(MAKE) --no-print-directory check-rebuilt || status=1; \

@@ -1,6 +1,3 @@
-# The fast speed grade, at 1105.92 MHz: the base's constraints of this mode with the grade's
-# periods (clk_dfe 904.2 ps, clk_in 1808.4 ps); the port budgets stay the same in absolute time.
-
 # clocks
 create_clock -name clk_dfe -period 904.2 [get_ports clk_dfe]
 create_clock -name clk_in -period 1808.4 [get_ports clk_in]

@@ -22,6 +22,11 @@ link_design terrapin_cfr
 read_spef $::env(LOOP_SPEF)
 read_sdc $::env(LOOP_SDC)
 
+# A grade that keeps change A's reserve names it, and both figures of every lane must reach it,
+# because change A puts its hold mux ahead of every input of the loop register.
+set reserve [expr {[info exists ::env(LOOP_RESERVE_PS)] ? $::env(LOOP_RESERVE_PS) : ""}]
+set short 0
+
 # forward loop of each lane at the slow corner
 foreach lane {0 1 2 3} {
   set ends [get_pins -quiet "u_lane$lane.u_env.u_fall.e_value*/D"]
@@ -39,4 +44,13 @@ foreach lane {0 1 2 3} {
   set any_start [get_full_name [get_property $path startpoint]]
   puts [format "lane %d forward loop setup slack %.1f ps, worst into e_value %.1f ps from %s" $lane \
     $loop_slack $any_slack $any_start]
+  if {$reserve ne "" && min($loop_slack, $any_slack) < $reserve} {
+    puts [format "FAIL lane %d keeps %.1f ps into e_value, under the reserve of %s ps" $lane \
+      [expr {min($loop_slack, $any_slack)}] $reserve]
+    set short 1
+  }
+}
+if {$short} {
+  flush stdout
+  exit 1
 }
