@@ -89,3 +89,24 @@ terrapin_cfr_eco_b,setup_slack_ns,0.050178
 terrapin_cfr_eco_b,synth_cells,49878
 terrapin_cfr_eco_b,timed_endpoints,50073
 terrapin_cfr_eco_b,wire_length_um,209503
+terrapin_cfr_fast,bench_cycles,3547
+terrapin_cfr_fast,bench_full_end_ns,2275.37
+terrapin_cfr_fast,bench_full_start_ns,1552.17
+terrapin_cfr_fast,bench_idle_end_ns,2799.69
+terrapin_cfr_fast,bench_idle_start_ns,2438.09
+terrapin_cfr_fast,bench_latency_cycles,156
+terrapin_cfr_fast,bench_samples_per_cycle,4
+terrapin_cfr_fast,cell_area_um2,8963.97
+terrapin_cfr_fast,core_area_um2,20393.9
+terrapin_cfr_fast,die_area_um2,21721.3
+terrapin_cfr_fast,excepted_endpoints,532
+terrapin_cfr_fast,exceptions,7
+terrapin_cfr_fast,hold_slack_ns,0.00865
+terrapin_cfr_fast,max_delays_ns,0.9042
+terrapin_cfr_fast,multicycles,1
+terrapin_cfr_fast,period_ns,0.9042
+terrapin_cfr_fast,power_mw,36.7234
+terrapin_cfr_fast,setup_slack_ns,0.051698
+terrapin_cfr_fast,synth_cells,52494
+terrapin_cfr_fast,timed_endpoints,50009
+terrapin_cfr_fast,wire_length_um,214732

@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 
 set faults {}
 proc fault {message} {
