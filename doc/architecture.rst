@@ -251,3 +251,97 @@ An ECO runs on the base's final database in these steps:
 base, with at most 250 cells added or resized and at most 2% of the placed cells moved. Macros,
 pins, the power grid and the clock tree stay as in the base, except that the new flops join
 existing leaf clock nets.
+
+Fast speed grade
+----------------
+
+The fast grade is the base clocked at 1105.92 MHz (``clk_dfe`` 904.2 ps, nine times 122.88 MHz)
+with ``clk_in`` at 552.96 MHz from the same PLL, so that a top level can take either grade in the
+same place. Function, RTL, testbench, outline, pins and macros are the base's; synthesis,
+floorplan rows, placement, scan, clock trees, repair and routing are done again for the grade.
+The port budgets stay the same in absolute time (815 ps into the inputs, 405 ps to the DPD, 560
+ps to the modulator), so each output path loses 113 ps inside the block and each input path,
+timed on ``clk_in``, loses 226 ps.
+
+The base at the grade's clocks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run R10 timed the base's final layout (its hand-off netlist and slow parasitics) at SS with the
+grade's constraints and propagated clocks, and listed the failing setup endpoints by class: the
+unit and register where a path starts and ends, over all four lanes. 768 endpoints in 37 classes
+fail, worst −62.6 ps, which is the base's signed-off +50.4 ps less the 113 ps of period. All of
+them start and end in one lane's datapath; none reaches a port, a macro or another lane.
+
+==================  ========================================  =========  =======  =====
+Unit                Classes (start to end register)           Endpoints  Worst    Depth
+==================  ========================================  =========  =======  =====
+clip_div            threshold, divisor, remainder to           285        −62.6    23–28
+                    remainder, quotient and gain
+cordic_mag          x, y, sum and difference to x and y        176        −59.1    24–29
+gain_mult           gain and the delayed sample to the         118        −53.0    14–25
+                    partial products, partials to outputs
+slide_min           history to the tree nodes                  120        −48.2    23–28
+shaper              table read data to increment               17         −47.2    21
+rise_pass           rise step to offset, position to target    52         −35.3    16–22
+fall_pass           forward recursion (below)                  0          +125.1   14
+==================  ========================================  =========  =======  =====
+
+Depth counts the cells on the worst path of a class. The forward recursion meets the grade's
+period in every lane (setup slack 151.4, 173.4, 125.1 and 156.4 ps in lanes 0 to 3), but lane 2
+is 24.9 ps short of the 150 ps that change A needs. Change A puts its hold mux ahead of every
+input of ``e_value``, so the reserve counts on every path into it, and there the worst lane keeps
+only 22.1 ps (from ``fall_step``). Port paths pass with the base's tree: inputs +721.0 ps, DPD
+outputs +248.9 ps, modulator outputs +139.5 ps. Hold does not depend on the period here,
+because the two clocks keep their common edges, and the base holds +9.0 ps at FF.
+
+Three classes pass in the base's layout but need watching in a new one. The synchronized reset
+reaches the registers of all four lanes through a buffer tree of about 350 ps at SS, and its path
+into ``e_value`` must keep the reserve too. The scan inputs keep their chain clock's data budget
+in functional mode (405 ps on ``clk_dfe``, 815 ps on ``clk_in``), and their hold into the first
+flop of a chain needs repair after the tree. The crossing from ``clk_in`` to ``clk_dfe`` loses
+113 ps of setup with the shorter ``clk_dfe`` period.
+
+Plan by class
+^^^^^^^^^^^^^
+
+#. All datapath classes (clip_div, cordic_mag, gain_mult, slide_min, shaper, rise_pass): the
+   paths are 14 to 29 cells deep and at most 62.6 ps, 7% of the path, short. Synthesis at the
+   grade's period sizes and restructures the adders, compares and multiplier trees and takes LVT
+   where RVT is too slow; its estimate meets 904 ps for 5% more cells and 2.4% more cell area
+   than the base (52,487 cells, 9,927 µm² with macros). This is the first fix for every class.
+#. What synthesis leaves: SLVT in timing repair after the tree, on the failing paths only, held
+   under the 35% cap by the flow. A swap from RVT or LVT to SLVT saves 15 to 20% of a cell's
+   delay, so 60 ps on a 25-cell path needs about half of its cells; with the shared cones of the
+   768 endpoints that bounds the share at about 10% of the cells, a third of the cap.
+#. Forward recursion: the grade's margins bound every path into ``e_value`` to 904.2 − 150 =
+   754 ps, so synthesis and repair build each lane's loop and its inputs, the reset among them,
+   with change A's reserve. A check of the grade's hand-off views fails a lane under 150 ps on
+   the loop or on any path into it.
+#. Placement: macros, their pin-edge rows and the lane bands stay in the base's order, because
+   no failing class crosses a band or reaches a macro or a pin. The outline is the base's (1870
+   sites by 748 rows of core), so the 5% more cells raise the core's utilization from 48.0% to
+   49.1%. Every signal pin is placed from the base's final layout, on its layer and in its place,
+   because a new pin placement follows the new netlist and moves most pins.
+#. Clock tree: the base's trunk, spine and 30 ps skew bound. No useful skew, because each failing
+   class is one stage of a pipeline whose neighbouring stages fail as well, so skew would only
+   move the miss between them, and the port classes need none. The reset synchronizer is the one
+   register where an early clock would pay, and it is kept as a fallback for the reset class.
+   The grade's insertion delay follows its own denser placement, so a top level balances its
+   clocks from the grade's own timing views, not from the base's.
+#. Ports: the inputs keep 1808.4 − 815 − 30 = 963 ps up to the capture flops, the DPD outputs
+   904.2 − 405 − 30 = 469 ps and the modulator outputs 904.2 − 560 − 30 = 314 ps for
+   clock-to-output, wire and buffer, from the mean clock arrival. The output flops stay at the
+   east edge as in the base.
+#. Hold at FF: SLVT speeds up short paths at FF too, so repair fixes hold at SS and FF after
+   every setup repair, with the base's margins (10 ps after the tree, 5 ps after routing), and
+   the result is recorded against the base's +9.0 ps. The crossing's toggle and the macros'
+   inputs, whose clock leads their port flops by about 30 ps at FF against a 50 ps hold, are
+   recorded beside it.
+#. Idle power: the ratio of all-muted to full-load standard-cell power rises with leakage, which
+   the SLVT and LVT cells raise. The faster clock scales the switching power of both windows
+   alike and leaves the ratio. At TT, where power is judged, the standard cells leak about 35 µW
+   against 44 mW at full load, so even 35% SLVT would keep the ratio near 8%. The workload runs
+   at the grade's period for this check.
+#. RTL: no change is planned. If a class could not close by implementation, the fallback is one
+   more pipeline stage in clip_div or cordic_mag as a patch on a copy, with one stage taken out
+   of the magnitude wait, so that the latency stays at the specified 156 cycles.
