@@ -333,8 +333,10 @@ Plan by class
    clock-to-output, wire and buffer, from the mean clock arrival. The output flops stay at the
    east edge as in the base.
 #. Hold at FF: SLVT speeds up short paths at FF too, so repair fixes hold at SS and FF after
-   every setup repair, with the base's margins (10 ps after the tree, 5 ps after routing), and
-   the result is recorded against the base's +9.0 ps. The crossing's toggle and the macros'
+   every setup repair, with the base's margins on top of the 8 ps hold uncertainty (10 ps after
+   the tree, 5 ps after routing), and the result is recorded against the base's +9.0 ps. The
+   SLVT share is counted by the project's own check on the final layout, after the repairs of
+   routing. The crossing's toggle and the macros'
    inputs, whose clock leads their port flops by about 30 ps at FF against a 50 ps hold, are
    recorded beside it.
 #. Idle power: the ratio of all-muted to full-load standard-cell power rises with leakage, which
@@ -345,3 +347,16 @@ Plan by class
 #. RTL: no change is planned. If a class could not close by implementation, the fallback is one
    more pipeline stage in clip_div or cordic_mag as a patch on a copy, with one stage taken out
    of the magnitude wait, so that the latency stays at the specified 156 cycles.
+
+What the grade's layout gave
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run R12 built the grade as planned, with the frozen RTL. Synthesis at the grade's period gave
+52,506 cells; placement missed by 13.9 ps with ideal clocks on 14 endpoints (the reset into
+``e_value`` and the gain into the multiplier's low partials), which repair after the tree closed.
+The routed layout passed the whole sign-off with +51.7 ps of setup at SS and +8.65 ps of hold at
+FF (against the base's +9.0 ps), 57,459 cells, SLVT on 1.8% of the cells and no router or DRC
+violation; placement filled 54.3% of the core. The forward loop keeps 188.7 ps into ``e_value`` in its
+worst lane (lane 1) against the 150 ps reserve. Run R11 holds the two layouts that were rejected
+before it: one on a core sized by utilization, whose outline the sign-off refused, and one whose
+pins the pin placer had moved.

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and working
 concrete cases through it. A second reading of the plan and the requirements added five cases
 (DR-12 to DR-16), and a review of the ECO plan, by a reader with no part in it, added DR-17 to
-DR-21. Each finding below gives the failing case, its severity, the change made or the
+DR-21. The plan of the fast speed grade (the architecture's chapter Fast speed grade) was read by
+a reader with no part in it, who worked the forward recursion under the SLVT cap, the port
+budgets at the shorter period, hold at FF after the Vt change and the idle ratio through it; that
+reading added DR-22 to DR-28. Each finding below gives the failing case, its severity, the change made or the
 reason for none, and the testbench run or flow run that covers it. Runs are named as the testbench
 names them (``test=NAME``).
 
@@ -171,3 +174,69 @@ names them (``test=NAME``).
      - Kept, because floor above ceiling already clips every invalid slot, and the specification
        states the edges ``c_u + 2`` to ``c_u + 51`` at which these clamps act.
      - ``test=clip``, states part: a read at ``c_u + 4`` sees the flag.
+   * - DR-22
+     - Fast grade: the plan kept change A's 150 ps reserve on the loop's own path from ``e_value``
+       back to ``e_value``. Change A puts its hold mux ahead of every input of ``e_value``, and
+       in the base's layout at the grade's clock lane 2 kept only 22.1 ps on the path from
+       ``fall_step`` (run R10).
+     - high
+     - The grade's margins bound every path into ``e_value`` to 754 ps (904.2 − 150), and the
+       grade's loop report fails a lane under 150 ps on the loop or on any path into it.
+     - ``make loop-slack-fast`` on the grade's hand-off views (R12: lanes 0 to 3 keep 204.5,
+       188.7, 205.0 and 208.7 ps into ``e_value``) and ``make loop-reserve-refuses``, which
+       must fail at a 300 ps reserve.
+   * - DR-23
+     - Fast grade: the plan let the flow place the pins again for the new netlist. The pin
+       placer follows the netlist, so the first grade layout moved 479 pins and changed the
+       order of 450, and the sign-off's frozen check refused it (run R11).
+     - high
+     - Every signal pin is placed from the base's final DEF, on its layer, side and place, and
+       the pin stage fails if a pin is missing there.
+     - The grade's sign-off, ``frozen`` (R12), and the early sign-off of the grade in CI, which
+       reads the placed DEF.
+   * - DR-24
+     - Fast grade: the plan listed only the failing datapath classes. Three classes that pass in
+       the base but come close in a new layout were missing: the reset's buffer tree of about
+       350 ps into ``e_value``, the functional hold of the scan inputs into each chain's first
+       flop (−37.4 ps before repair in the first grade layout), and the crossing from
+       ``clk_in`` to ``clk_dfe``, which loses 113 ps of setup.
+     - medium
+     - The three classes were added to the plan. The reset is bounded with the other paths into
+       ``e_value``, the scan inputs get hold repair after the tree, and the crossing is timed as
+       every path.
+     - ``make loop-slack-fast`` for the reset into ``e_value``; the grade's sign-off ``slack``
+       for the scan inputs and the crossing (R12).
+   * - DR-25
+     - Fast grade: the grade's denser placement gives a longer clock insertion than the base's
+       (the reader's case took about 168 ps for ``clk_in`` at FF against the base's 150.9 ps; the
+       signed-off grade has 161.3 ps), so a top level balanced to the base's arrivals captures the
+       grade's ``s_axis`` late, which the top pays in hold.
+     - medium
+     - The integration guide gives each grade's clock arrivals from its own sign-off, and a top
+       level balances its clocks from the views of the grade that it takes.
+     - ``make handoff-check-fast``: the grade's hand-off views and SDC reproduce its signed-off
+       slack within 18.1 ps (R12); the integration guide's section on the fast grade.
+   * - DR-26
+     - Fast grade: the plan's RTL fallback, one more pipeline stage in clip_div or cordic_mag,
+       would raise the latency from 156 to 157 cycles and shift every slot of the bench's
+       model.
+     - medium
+     - The fallback takes one stage out of the magnitude wait as well, so the latency stays 156
+       cycles. It was not needed: the grade closed with the frozen RTL.
+     - Not run, as no RTL change was made; the grade's sign-off ``bench`` and ``gatesim`` run the
+       frozen RTL and the grade's final netlist at 156 cycles (R12).
+   * - DR-27
+     - Fast grade: the idle-power check ran its workload at the base's period, so the grade's
+       switching power, which scales with the clock, would have been read at 983.04 MHz.
+     - low
+     - The idle check passes the grade's clock period to the workload runs.
+     - ``make fast-own-checks`` (idle 3.906 mW of 46.716 mW, 8.4%, R12).
+   * - DR-28
+     - Fast grade: the plan's hold margin after routing (5 ps) was not stated against the
+       target's 8 ps uncertainty, and the SLVT share was checked only after the clock tree,
+       before the repairs of routing.
+     - low
+     - The plan states the margins on top of the 8 ps, and the project's own Vt count runs on the
+       final layout.
+     - ``make fast-own-checks`` (SLVT 1.8% of cells on the final layout, R12); the grade's
+       sign-off ``slack`` (hold +8.65 ps at FF) and ``electrical``.

@@ -44,6 +44,59 @@ edge that the read clears is kept for the next read, so no clip is lost. The fla
 mute, a drain and an unmute, a read while the lane is muted clears it, ``rst_dfe_n`` clears it
 and ``rst_in_n`` leaves it. Other replies and the other status bits are as in the base.
 
+Speed grades
+------------
+
+The base and its three ECO revisions run ``clk_dfe`` at 983.04 MHz (eight times 122.88 MHz) and
+``clk_in`` at 491.52 MHz. The fast grade, ``fast``, is the base's function and RTL built again
+for ``clk_dfe`` at 1105.92 MHz (nine times 122.88 MHz, 904.2 ps) and ``clk_in`` at 552.96 MHz
+(1808.4 ps), from the same PLL. It has the base's outline, die area, pins (on the same sides,
+layers, places and order) and macros, so a top level can take either grade in the same place.
+Its cells, placement, scan chain order and clock trees are its own, so its netlist, timing
+views, scan lengths and clock arrivals differ from the base's.
+
+Take the fast grade when the radio unit clocks its DFE at 1105.92 MHz. It carries the same four
+samples a cycle and the same latency of 156 cycles of ``clk_dfe``, which is 141.1 ns at the
+grade's clock against 158.7 ns in the base. It costs about 6% more cells and about a fifth more
+power, and it has no ECO revision: change A or B on the grade would be a new run of the ECO
+scripts on the grade's routed database, which was not made. The grade keeps change A's 150 ps
+reserve on the forward recursion (at least 188.7 ps into ``e_value`` in every lane, run R12).
+
+Figures of the grade's sign-off (run R12), with the base's (run R04) beside them:
+
+=============================================  ======================  ======================
+Figure                                         fast (904.2 ps)         base (1017.3 ps)
+=============================================  ======================  ======================
+setup slack, func, SS                          +51.7 ps                +50.4 ps
+hold slack, func, FF                           +8.65 ps                +9.0 ps
+``clk_dfe`` mean arrival, SS / TT / FF         269.3 / 198.9 / 159.5   237.3 / 176.4 / 142.6
+``clk_in`` mean arrival, SS / TT / FF          266.2 / 199.9 / 161.3   249.3 / 187.0 / 150.9
+clock skew across the registers                14.8 ps                 16.0 ps
+port registers from the mean arrival           9.5 ps                  7.9 ps
+cells (taps and fill apart)                    57,459                  54,224
+SLVT share of cells                            1.8%                    0.7%
+static IR drop, worst rail                     1.23% (8.6 mV)          1.05% (7.3 mV)
+=============================================  ======================  ======================
+
+Arrivals are in ps. A top level that takes the fast grade balances its trees to the fast grade's
+arrivals, from the grade's own timing views, not to the base's: the grade's ``clk_dfe`` reaches
+the registers 32.0, 22.5 and 16.9 ps later than the base's at SS, TT and FF, and its ``clk_in``
+16.9, 12.9 and 10.4 ps later.
+
+The port budgets outside the block are the same in absolute time in both grades: inputs arrive at
+most 815 ps after the ``clk_in`` edge, and the DPD and modulator outputs leave 405 ps and 560 ps
+of the period after the block. Inside the block that leaves 963 ps to the input registers
+(1808.4 − 815 − 30), 469 ps for the DPD outputs (904.2 − 405 − 30) and 314 ps for the modulator
+outputs (904.2 − 560 − 30), against 113 ps more for each output and 226 ps more for the inputs in
+the base. Loads, minimum delays and the scan budgets are as in the base.
+
+Standard-cell power at TT from the testbench's workload, run at the grade's clock with the
+grade's parasitics (the project's idle check, run R12): 46.7 mW at full load on four lanes and
+3.91 mW with all lanes muted, 8.4%, against 39.1 mW, 2.85 mW and 7.3% in the base. The sign-off's
+whole-run figure is 36.7 mW with the specification's macro power scaled to the grade's clock
+(14.0 mW), against 31.2 mW. The static IR drop from the same feed points as the base's is 1.23%
+of the supply against the specification's 3% for each rail, and 1.05% in the base.
+
 Pins
 ----
 
