@@ -307,6 +307,14 @@ own-clock-tree: | $(OWN_DIR)
 own-vt-mix: | $(OWN_DIR)
 	$(call own_check,vt_mix,$(OWN_LAYOUT).def,LAYOUT_DEF=$(OWN_LAYOUT).def $(OPENROAD) scripts/check_vt_mix.tcl)
 
+# where the SLVT cells are, by the unit that each cell feeds (a report for the run records, not a
+# check: it fails only on a missing layout or a cell of unknown threshold voltage)
+.PHONY: vt-by-unit
+vt-by-unit: | $(OWN_DIR)
+	LAYOUT_DEF=$(OWN_LAYOUT).def $(OPENROAD) scripts/vt_by_unit.tcl > $(OWN_DIR)/vt_by_unit.log 2>&1 \
+	  || { tail -n 5 $(OWN_DIR)/vt_by_unit.log; exit 1; }
+	@sed -n '/^cells /,$$p' $(OWN_DIR)/vt_by_unit.log | tee $(OWN_DIR)/vt_by_unit.txt
+
 own-idle-power: $(SCAN_DIR)/cells.v | $(OWN_DIR)/power
 	$(call workload_activity,$(OWN_LAYOUT).v,$(OWN_DIR)/power)
 	$(call own_check,idle_power,$(OWN_LAYOUT).v,$(OWN_SPEF) POWER_DIR=$(OWN_DIR)/power LAYOUT_DEF=$(OWN_LAYOUT).def \
