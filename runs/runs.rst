@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run that decided something has a record in this folder. Timing is at SS (0.63 V, 100 C)
-with 5% OCV, 10% on the macros and 30 ps setup uncertainty. Before the clock tree the clocks are
-ideal and the parasitics are estimated from placement.
+Every run that decided something has a record in this folder. Timing is at SS (0.63 V, 100 C),
+at 983.04 MHz for the revisions and 1105.92 MHz for the fast grade, with 5% OCV, 10% on the
+macros and 30 ps setup uncertainty. Before the clock tree the clocks are ideal and the
+parasitics are estimated from placement.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +110,36 @@ ideal and the parasitics are estimated from placement.
      - 0
      - 0
      - 20,394 core
+   * - R10
+     - e4eed31
+     - the base's routed layout timed at the fast grade's clocks
+     - 54,224
+     - −62.6
+     - not read
+     - not timed
+     - —
+     - —
+     - 20,394 core
+   * - R11
+     - e4eed31, 46b8802
+     - fast grade: two routed layouts, refused by the frozen check
+     - 57,332 (first)
+     - +39.0, +20.7
+     - not read
+     - +9.4, +9.7 (FF)
+     - 0
+     - not judged
+     - 22,196 die (first), 20,394 core (second)
+   * - R12
+     - 40e702c
+     - fast grade: routed, GDS, whole sign-off
+     - 57,459
+     - +51.7
+     - 0
+     - +8.65 (FF)
+     - 0
+     - 0
+     - 20,394 core
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -124,6 +155,9 @@ Records:
 * `R07: both ECOs on the routed base <r07_eco_ab.rst>`_
 * `R08: the base under the frozen outline goal <r08_base_outline_goal.rst>`_
 * `R09: release run of 1.0 <r09_release_1_0.rst>`_
+* `R10: the base's layout at the fast grade's clocks <r10_fast_plan.rst>`_
+* `R11: two fast-grade layouts that the frozen check refused <r11_fast_rejected.rst>`_
+* `R12: the fast grade, placed, routed and signed off <r12_fast_routed.rst>`_
 
-``final_databases.sha256`` holds the sums of the four final DEFs as signed off, written by
-``make record-rebuilt``.
+``final_databases.sha256`` holds the sums of the five final DEFs as signed off (the four
+revisions and the fast grade), written by ``make record-rebuilt``.
