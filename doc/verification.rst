@@ -76,6 +76,13 @@ read, and reads during a restart reach no valid slot, so no test at the ports ca
 together cover every line and branch of the RTL, and in each revision every line and branch of
 its patched RTL, with the same survivor (runs R05 to R07).
 
+The fast speed grade runs the frozen RTL and the released testbench unchanged. Its sign-off ran
+the same ten runs, coverage and mutant draw with the same survivor, and its netlist runs on the
+grade's synthesized and final netlists, from the grade's description of the design with its
+clocks (run R12, and again in the release run R13). The workload run of the grade's idle-power check passes the period to the
+testbench as ``+period_ns=0.9042``; no change of the testbench, the model or the run list was
+needed for the grade.
+
 Open items
 ----------
 
