@@ -311,6 +311,19 @@ eco_ab    shift  SS      +965.4 ps   0.0 ps      +36.7 ps    +7.0 ps
 eco_ab    shift  FF      +992.2 ps   0.0 ps      +8.0 ps     0.0 ps
 ========  =====  ======  ==========  ==========  ==========  ==========
 
+The fast grade's views, ``build/views/fast/`` (``make views-fast``), hold the same files and are
+checked by ``make handoff-check-fast`` against the grade's own sign-off (run R12) within 18.1 ps,
+2% of its ``clk_dfe`` period:
+
+=====  ======  =========  ==========  ==========  ========  ==========  ==========
+Mode   Corner  Setup      Signed off  Difference  Hold      Signed off  Difference
+=====  ======  =========  ==========  ==========  ========  ==========  ==========
+func   SS      +51.7 ps   +51.7 ps    0.0 ps      +31.4 ps  +31.4 ps    0.0 ps
+func   FF      +241.2 ps  +240.6 ps   +0.7 ps     +8.6 ps   +8.7 ps     0.0 ps
+shift  SS      +835.5 ps  +835.5 ps   0.0 ps      +33.3 ps  +31.4 ps    +1.9 ps
+shift  FF      +872.0 ps  +872.0 ps   0.0 ps      +11.6 ps  +8.7 ps     +2.9 ps
+=====  ======  =========  ==========  ==========  ========  ==========  ==========
+
 Shift hold reads better than at sign-off because of the kit's clock gates. In shift mode
 ``scan_en`` holds their test enable high, and with the kit's Liberty OpenSTA then passes no clock
 edge through a gate, so the registers behind the lane gates go untimed. The sign-off times them,
