@@ -253,7 +253,7 @@ equivalence-all: equivalence equivalence-placed
 # every step runs, and the last line counts them
 ci:
 	@bash scripts/ci_steps.sh signoff-function signoff-function-revisions synth ci-flow equivalence-all signoff-early \
-	  ci-fast
+	  ci-fast views-refuses
 
 # own checks of the targets that the sign-off command does not measure
 # They read the routed layout, or the placed one until the routed one exists. The clock tree is

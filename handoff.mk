@@ -47,7 +47,7 @@ $(HANDOFF_DIR)/$(1)/terrapin_cfr.odb $(HANDOFF_DIR)/$(1)/terrapin_cfr.v $(HANDOF
     $(HANDOFF_DIR)/$(1)/%: $(HANDOFF_DIR)/$(1)/inputs.sha256
 	cp $(HANDOFF_FINAL_$(1))/$$* $$@
 
-$(HANDOFF_DIR)/$(1)/terrapin_cfr_%.lib: flow/views.tcl flow/settings.tcl flow/common.tcl $(SDC) $(MARGINS) \
+$(HANDOFF_DIR)/$(1)/terrapin_cfr_%.lib: flow/views.tcl flow/view_inputs.tcl flow/settings.tcl flow/common.tcl $(SDC) $(MARGINS) \
     $(HANDOFF_GRADE_FILES_$(1)) $(HANDOFF_DIR)/$(1)/inputs.sha256
 	$(HANDOFF_GRADE_$(1)) VIEW_CORNER=$$* VIEW_DATABASE=$(HANDOFF_FINAL_$(1))/terrapin_cfr.odb VIEW_SPEF=$(HANDOFF_ROUTE_SPEF_$(1)) \
 	  VIEWS_DIR=$(HANDOFF_DIR)/$(1) $(PNR) flow/views.tcl > $(HANDOFF_DIR)/$(1)/logs/views_$$*.log 2>&1 \
@@ -77,6 +77,8 @@ views-$(1): $(foreach file,odb v gds lef,$(HANDOFF_DIR)/$(1)/terrapin_cfr.$(file
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/terrapin_cfr_$(corner).lib) \
     $(foreach corner,slow fast,$(HANDOFF_DIR)/$(1)/terrapin_cfr_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/terrapin_cfr_$(mode).sdc)
+	python3 scripts/check_views.py $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/terrapin_cfr_$(corner).lib) \
+	  | tee $(HANDOFF_DIR)/$(1)/check_views.txt
 	@if diff -q <(grep -v '^\*DATE' $(HANDOFF_DIR)/$(1)/terrapin_cfr_slow.spef) \
 	    <(grep -v '^\*DATE' $(HANDOFF_DIR)/$(1)/terrapin_cfr_fast.spef) > /dev/null; then \
 	  echo "views $(1): the slow and fast SPEF are one extraction"; \
@@ -138,3 +140,28 @@ handoff-check-refuses: views-base
 	  $(HANDOFF_TIMER) scripts/check_handoff.tcl > $(HANDOFF_REFUSED)/moved/func_SS.log 2>&1
 	$(call handoff_refuses,moved,a port delay moved by 500 ps,python3 scripts/compare_handoff.py \
 	  --results $(HANDOFF_REFUSED)/moved --signoff $(HANDOFF_SIGNOFF_base) --tolerance $(HANDOFF_TOLERANCE_PS) func/SS,func SS setup)
+
+# The timing model checks, on a small block: models written one corner a session without the
+# driving cells pass; a model session that keeps the driving cells, and a fast model that carries
+# the slow corner's delays, must each be refused for that reason.
+VIEWS_TINY := $(HANDOFF_DIR)/tiny
+.PHONY: views-refuses
+views-refuses:
+	@rm -rf $(VIEWS_TINY) && mkdir -p $(VIEWS_TINY)/good $(VIEWS_TINY)/driven $(VIEWS_TINY)/slow_as_fast
+	@for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_TINY)/good $(PNR) tests/views/write_view.tcl \
+	    > $(VIEWS_TINY)/good/$$corner.log 2>&1 || { tail -n 5 $(VIEWS_TINY)/good/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_views.py $(foreach corner,SS TT FF,$(VIEWS_TINY)/good/tiny_$(corner).lib)
+	@if KEEP_DRIVING_CELLS=1 VIEW_CORNER=FF VIEWS_DIR=$(VIEWS_TINY)/driven $(PNR) tests/views/write_view.tcl \
+	    > $(VIEWS_TINY)/driven/FF.log 2>&1; then echo "a model session kept its driving cells"; exit 1; fi
+	@grep -q '^FAIL timing model: input driven: clk ' $(VIEWS_TINY)/driven/FF.log \
+	  || { echo "the driven model was refused for another reason"; tail -n 5 $(VIEWS_TINY)/driven/FF.log; exit 1; }
+	@echo "timing model refuses driving cells: $$(grep -m1 '^FAIL.* clk ' $(VIEWS_TINY)/driven/FF.log)"
+	@cp $(VIEWS_TINY)/good/tiny_SS.lib $(VIEWS_TINY)/slow_as_fast/tiny_FF.lib
+	@if python3 scripts/check_views.py $(VIEWS_TINY)/good/tiny_SS.lib $(VIEWS_TINY)/good/tiny_TT.lib \
+	    $(VIEWS_TINY)/slow_as_fast/tiny_FF.lib > $(VIEWS_TINY)/slow_as_fast/check.log 2>&1; then \
+	  echo "the model check passed a fast model with the slow delays"; exit 1; fi
+	@grep -q '^FAIL .*not ordered' $(VIEWS_TINY)/slow_as_fast/check.log \
+	  || { echo "the model check refused the slow model for another reason"; cat $(VIEWS_TINY)/slow_as_fast/check.log; exit 1; }
+	@echo "timing model check refuses slow delays in the fast model: $$(grep -m1 '^FAIL' $(VIEWS_TINY)/slow_as_fast/check.log)"

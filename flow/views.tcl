@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] view_inputs.tcl]
 
 # one corner a session, so that each timing view carries only its own corner's delays
 set corner $::env(VIEW_CORNER)
@@ -16,11 +17,19 @@ foreach file $macro_libs {
 }
 read_db $database
 read_spef $spef
-read_constraints
 
-# The clock ports' driving cell would be counted into every arc of the model, so the clocks
-# are driven ideally here.
-set_drive 0 [get_ports $clock_names]
+# The model's session reads the constraints without their driving cells (view_inputs.tcl), and
+# stops unless every input port is then driven ideally. set_drive does not take the place of a
+# driving cell in the timer, so the cells are left out of the constraints themselves.
+set view_sdc $views_dir/logs/view_constraints_$corner.sdc
+file mkdir [file dirname $view_sdc]
+set removed [write_view_constraints $sdc_file $view_sdc]
+puts "timing model: $removed set_driving_cell commands left out of $sdc_file"
+set sdc_file $view_sdc
+read_constraints
+if {![check_ideal_inputs]} {
+  exit 1
+}
 
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 
