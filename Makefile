@@ -382,10 +382,12 @@ signoff: synth layout views $(MACRO_VIEWS) build/fast/design.json
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory scan-shift-final || status=1; \
 	  $(MAKE) --no-print-directory handoff-check-base || status=1; \
+	  $(MAKE) --no-print-directory model-check-base || status=1; \
+	  $(MAKE) --no-print-directory model-check-refuses || status=1; \
 	  for rev in $(ECO_REVISIONS); do \
 	    signoff run signoff/terrapin_cfr_$$rev.toml || status=1; \
 	    for target in own-checks-$$rev own-refuse-frozen-$$rev scan-shift-$$rev equivalence-$$rev \
-	      handoff-check-$$rev loop-slack-$$rev; do \
+	      handoff-check-$$rev model-check-$$rev loop-slack-$$rev; do \
 	      $(MAKE) --no-print-directory $$target || status=1; \
 	    done; \
 	  done; \
@@ -393,7 +395,7 @@ signoff: synth layout views $(MACRO_VIEWS) build/fast/design.json
 	  for target in own-checks scan-shift-final equivalence equivalence-final; do \
 	    $(MAKE) --no-print-directory $(FAST) $$target || status=1; \
 	  done; \
-	  for target in handoff-check-fast loop-slack-fast loop-reserve-refuses; do \
+	  for target in handoff-check-fast model-check-fast loop-slack-fast loop-reserve-refuses; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	  done; \
 	  exit $$status

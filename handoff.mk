@@ -105,8 +105,52 @@ handoff-check-$(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(HAN
 	python3 scripts/compare_handoff.py --results $(HANDOFF_DIR)/$(1)/check --signoff $(HANDOFF_SIGNOFF_$(1)) \
 	  --tolerance $(HANDOFF_TOLERANCE_PS_$(1)) --table $(HANDOFF_DIR)/$(1)/check/table.txt \
 	  $(foreach mode,$(HANDOFF_MODES),$(mode)/SS $(mode)/FF)
+
+# The timing models against the block's own timing: each port's worst setup and hold slack in a
+# top around the model must be within the tolerance of the same figure timed flat on the hand-off
+# netlist and SPEF, at SS and at FF (scripts/model_check.py).
+$(HANDOFF_DIR)/$(1)/model_check/%/table.txt: scripts/model_check.py scripts/check_model.tcl \
+    $(HANDOFF_DIR)/$(1)/terrapin_cfr.v $(HANDOFF_DIR)/$(1)/terrapin_cfr_slow.spef \
+    $(HANDOFF_DIR)/$(1)/terrapin_cfr_fast.spef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/terrapin_cfr_$(corner).lib) \
+    $(HANDOFF_SDC_STEM_$(1))func.sdc
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	python3 scripts/model_check.py prepare $(HANDOFF_DIR)/$(1)/terrapin_cfr.v \
+	  $(HANDOFF_DIR)/$(1)/terrapin_cfr_$$(MODEL_VIEW_$$*).lib $(HANDOFF_SDC_STEM_$(1))func.sdc $$(@D)
+	CHECK_CORNER=$$* MODEL_MODE=flat MODEL_CHECK_DIR=$$(@D) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/terrapin_cfr.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/terrapin_cfr_$$(MODEL_VIEW_$$*).spef CHECK_RESULT=$$(@D)/flat.tsv \
+	  $(HANDOFF_TIMER) scripts/check_model.tcl > $$(@D)/flat.log 2>&1 || { tail -n 5 $$(@D)/flat.log; exit 1; }
+	CHECK_CORNER=$$* MODEL_MODE=model MODEL_CHECK_DIR=$$(@D) MODEL_LIB=$(HANDOFF_DIR)/$(1)/terrapin_cfr_$$(MODEL_VIEW_$$*).lib \
+	  CHECK_RESULT=$$(@D)/model.tsv $(HANDOFF_TIMER) scripts/check_model.tcl > $$(@D)/model.log 2>&1 \
+	  || { tail -n 5 $$(@D)/model.log; exit 1; }
+	python3 scripts/model_check.py compare $$(@D)/flat.tsv $$(@D)/model.tsv $(HANDOFF_TOLERANCE_PS_$(1)) > $$@.new \
+	  || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+
+.PHONY: model-check-$(1)
+model-check-$(1): $(foreach corner,SS FF,$(HANDOFF_DIR)/$(1)/model_check/$(corner)/table.txt)
+	@for corner in SS FF; do echo "model check $(1) $$$$corner:"; cat $(HANDOFF_DIR)/$(1)/model_check/$$$$corner/table.txt; done
 endef
+MODEL_VIEW_SS := slow
+MODEL_VIEW_FF := fast
 $(foreach rev,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(rev))))
+
+# The model check, given the typical model as the slow one, must refuse it.
+.PHONY: model-check-refuses
+model-check-refuses: views-base
+	@rm -rf $(HANDOFF_REFUSED)/model && mkdir -p $(HANDOFF_REFUSED)/model
+	python3 scripts/model_check.py prepare $(HANDOFF_DIR)/base/terrapin_cfr.v $(HANDOFF_DIR)/base/terrapin_cfr_typical.lib \
+	  constraints/terrapin_cfr_func.sdc $(HANDOFF_REFUSED)/model
+	CHECK_CORNER=SS MODEL_MODE=flat MODEL_CHECK_DIR=$(HANDOFF_REFUSED)/model HANDOFF_NETLIST=$(HANDOFF_DIR)/base/terrapin_cfr.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/base/terrapin_cfr_slow.spef CHECK_RESULT=$(HANDOFF_REFUSED)/model/flat.tsv \
+	  $(HANDOFF_TIMER) scripts/check_model.tcl > $(HANDOFF_REFUSED)/model/flat.log 2>&1
+	CHECK_CORNER=SS MODEL_MODE=model MODEL_CHECK_DIR=$(HANDOFF_REFUSED)/model MODEL_LIB=$(HANDOFF_DIR)/base/terrapin_cfr_typical.lib \
+	  CHECK_RESULT=$(HANDOFF_REFUSED)/model/model.tsv $(HANDOFF_TIMER) scripts/check_model.tcl > $(HANDOFF_REFUSED)/model/model.log 2>&1
+	@if python3 scripts/model_check.py compare $(HANDOFF_REFUSED)/model/flat.tsv $(HANDOFF_REFUSED)/model/model.tsv \
+	    $(HANDOFF_TOLERANCE_PS) > $(HANDOFF_REFUSED)/model/table.txt; then \
+	  echo "the model check passed the typical model at SS"; exit 1; fi
+	@grep -q '^FAIL .* port figures beyond' $(HANDOFF_REFUSED)/model/table.txt \
+	  || { echo "the model check refused the typical model for another reason"; cat $(HANDOFF_REFUSED)/model/table.txt; exit 1; }
+	@echo "model check refuses the typical model at SS: $$(tail -n 1 $(HANDOFF_REFUSED)/model/table.txt)"
 
 .PHONY: views handoff-check-refuses
 views: $(foreach rev,$(HANDOFF_REVISIONS),views-$(rev))
@@ -142,8 +186,9 @@ handoff-check-refuses: views-base
 	  --results $(HANDOFF_REFUSED)/moved --signoff $(HANDOFF_SIGNOFF_base) --tolerance $(HANDOFF_TOLERANCE_PS) func/SS,func SS setup)
 
 # The timing model checks, on a small block: models written one corner a session without the
-# driving cells pass; a model session that keeps the driving cells, and a fast model that carries
-# the slow corner's delays, must each be refused for that reason.
+# driving cells pass; a model session that keeps the driving cells, one that leaves the clocks
+# ideal, a model written with an ideal clock and a fast model that carries the slow corner's delays
+# must each be refused for that reason.
 VIEWS_TINY := $(HANDOFF_DIR)/tiny
 .PHONY: views-refuses
 views-refuses:
@@ -158,6 +203,19 @@ views-refuses:
 	@grep -q '^FAIL timing model: input driven: clk ' $(VIEWS_TINY)/driven/FF.log \
 	  || { echo "the driven model was refused for another reason"; tail -n 5 $(VIEWS_TINY)/driven/FF.log; exit 1; }
 	@echo "timing model refuses driving cells: $$(grep -m1 '^FAIL.* clk ' $(VIEWS_TINY)/driven/FF.log)"
+	@mkdir -p $(VIEWS_TINY)/ideal
+	@if IDEAL_CLOCKS=1 WRITE_REFUSED=$(VIEWS_TINY)/ideal/tiny_FF.lib VIEW_CORNER=FF VIEWS_DIR=$(VIEWS_TINY)/ideal \
+	    $(PNR) tests/views/write_view.tcl \
+	    > $(VIEWS_TINY)/ideal/FF.log 2>&1; then echo "a model session left its clocks ideal"; exit 1; fi
+	@grep -q '^FAIL timing model: ideal clocks: clk' $(VIEWS_TINY)/ideal/FF.log \
+	  || { echo "the ideal-clock model was refused for another reason"; tail -n 5 $(VIEWS_TINY)/ideal/FF.log; exit 1; }
+	@echo "timing model refuses ideal clocks: $$(grep -m1 '^FAIL' $(VIEWS_TINY)/ideal/FF.log)"
+	@if python3 scripts/check_views.py $(VIEWS_TINY)/good/tiny_SS.lib $(VIEWS_TINY)/good/tiny_TT.lib \
+	    $(VIEWS_TINY)/ideal/tiny_FF.lib > $(VIEWS_TINY)/ideal/check.log 2>&1; then \
+	  echo "the model check passed a model with an ideal clock"; exit 1; fi
+	@grep -q '^FAIL .*a model with an ideal clock' $(VIEWS_TINY)/ideal/check.log \
+	  || { echo "the model check refused the ideal-clock model for another reason"; cat $(VIEWS_TINY)/ideal/check.log; exit 1; }
+	@echo "timing model check refuses an ideal clock: $$(grep -m1 '^FAIL' $(VIEWS_TINY)/ideal/check.log)"
 	@cp $(VIEWS_TINY)/good/tiny_SS.lib $(VIEWS_TINY)/slow_as_fast/tiny_FF.lib
 	@if python3 scripts/check_views.py $(VIEWS_TINY)/good/tiny_SS.lib $(VIEWS_TINY)/good/tiny_TT.lib \
 	    $(VIEWS_TINY)/slow_as_fast/tiny_FF.lib > $(VIEWS_TINY)/slow_as_fast/check.log 2>&1; then \

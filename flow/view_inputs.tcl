@@ -65,3 +65,24 @@ proc check_ideal_inputs {} {
   puts "timing model: $count input ports driven ideally"
   return 1
 }
+
+# Fails unless every clock is propagated, so that the model carries the clock tree's latency.
+proc check_propagated_clocks {} {
+  set clocks [all_clocks]
+  if {[llength $clocks] == 0} {
+    puts "FAIL timing model: no clock"
+    return 0
+  }
+  set ideal {}
+  foreach clock $clocks {
+    if {![$clock is_virtual] && ![$clock is_propagated]} {
+      lappend ideal [get_name $clock]
+    }
+  }
+  if {[llength $ideal] > 0} {
+    puts "FAIL timing model: ideal clocks: [join $ideal {, }]"
+    return 0
+  }
+  puts "timing model: [llength $clocks] clocks propagated"
+  return 1
+}

@@ -26,8 +26,10 @@ file mkdir [file dirname $view_sdc]
 set removed [write_view_constraints $sdc_file $view_sdc]
 puts "timing model: $removed set_driving_cell commands left out of $sdc_file"
 set sdc_file $view_sdc
+# The clocks are propagated through the final tree, so that the model carries its latency.
+set ::clock_tree_built 1
 read_constraints
-if {![check_ideal_inputs]} {
+if {![check_ideal_inputs] || ![check_propagated_clocks]} {
   exit 1
 }
 

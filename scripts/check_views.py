@@ -3,7 +3,7 @@
 
 Each clock-to-output arc of the block (the first entry of its cell_rise and cell_fall tables)
 and each clock pin's clock tree latency must be longer at SS than at TT, and longer at TT than
-at FF. A model written with several corners loaded can carry the slow corner's delays in the
+at FF, and the latency must not be zero, as a model written with ideal clocks gives. A model written with several corners loaded can carry the slow corner's delays in the
 fast view, which hides hold misses at the top level; such a view fails here. A missing model,
 a model without clock-to-output arcs or models whose arcs differ fail too.
 
@@ -92,11 +92,15 @@ def main(argv):
     failures = []
     for key in sorted(keys):
         ss, tt, ff = (models[corner][key] for corner in CORNERS)
-        if key[2] == "max_clock_tree_path" and ss == tt == ff == 0.0:
-            continue
-        if not ss > tt > ff:
+        if key[2] == "max_clock_tree_path" and min(ss, tt, ff) <= 0.0:
+            failures.append(f"FAIL {key[0]} ({key[3]}): clock tree latency SS {ss:.2f} TT {tt:.2f} "
+                            f"FF {ff:.2f} ps, a model with an ideal clock")
+        elif not ss > tt > ff:
             failures.append(f"FAIL {key[0]} from {key[1] or 'the clock'} ({key[2]} {key[3]}): "
                             f"SS {ss:.2f} TT {tt:.2f} FF {ff:.2f} ps, not ordered")
+    trees = sorted(key for key in keys if key[2] == "max_clock_tree_path")
+    if not trees:
+        failures.append("FAIL no clock pin with a clock tree latency")
     for line in failures[:20]:
         print(line)
     if len(failures) > 20:
@@ -105,7 +109,6 @@ def main(argv):
     medians = {corner: statistics.median(models[corner][key] for key in outputs)
                for corner in CORNERS}
     ratio = max(models["FF"][key] / models["SS"][key] for key in outputs if models["SS"][key] > 0)
-    trees = sorted(key for key in keys if key[2] == "max_clock_tree_path")
     for key in trees:
         if key[3] == "cell_rise":
             print("clock tree latency of %s: SS %.1f TT %.1f FF %.1f ps"
@@ -113,7 +116,7 @@ def main(argv):
     print("clock-to-output, %d arcs: median SS %.1f TT %.1f FF %.1f ps, FF at most %.0f%% of SS"
           % (len(outputs), medians["SS"], medians["TT"], medians["FF"], 100 * ratio))
     if failures:
-        print(f"FAIL {len(failures)} arcs not ordered SS > TT > FF")
+        print(f"FAIL {len(failures)} arcs not ordered SS > TT > FF or without latency")
         return 1
     print(f"timing models ordered SS > TT > FF on {len(keys)} arcs")
     return 0

@@ -1,7 +1,7 @@
 # Writes the timing model of the small block at one corner, as flow/views.tcl does for the
 # block: one corner a session, constraints without their driving cells, and a stop unless every
-# input is driven ideally. KEEP_DRIVING_CELLS=1 reads the constraints as they stand, which the
-# check must refuse.
+# input is driven ideally and every clock propagated. KEEP_DRIVING_CELLS=1 reads the constraints
+# as they stand, and IDEAL_CLOCKS=1 leaves the clocks ideal; the checks must refuse both.
 source flow/view_inputs.tcl
 
 set corner $::env(VIEW_CORNER)
@@ -20,7 +20,14 @@ if {!([info exists ::env(KEEP_DRIVING_CELLS)] && $::env(KEEP_DRIVING_CELLS) eq "
   set sdc $out_dir/tiny_$corner.sdc
 }
 read_sdc $sdc
-if {![check_ideal_inputs]} {
+if {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"} {
+  unset_propagated_clock [all_clocks]
+}
+if {![check_ideal_inputs] || ![check_propagated_clocks]} {
+  # WRITE_REFUSED names a file for the refused model, so that the model check can be shown it
+  if {[info exists ::env(WRITE_REFUSED)]} {
+    write_timing_model -library_name tiny_refused $::env(WRITE_REFUSED)
+  }
   exit 1
 }
 write_timing_model -library_name tiny_$corner $out_dir/tiny_$corner.lib
