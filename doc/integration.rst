@@ -251,8 +251,39 @@ File                          Contents
 ============================  ==================================================================
 
 Each timing model is written in a session of its own corner, so it carries that corner's delays
-only. The models are written with the clock ports driven ideally, because a driving cell on a
-clock port would be counted into every arc of the model.
+only. The session reads the revision's constraints without their ``set_driving_cell`` commands,
+because a driving cell on a port is counted into every arc of the model that starts there, and
+it propagates the clocks through the final tree, so that every arc carries the tree's latency and
+each clock pin gives it as its clock tree path. The session stops unless every input is driven
+ideally and every clock is propagated, and ``make views-NAME`` then requires every clock-to-output
+arc and clock tree latency to be longer at SS than at TT and at TT than at FF, and no latency to
+be zero (``scripts/check_views.py``). ``make views-refuses`` shows these checks refusing, on a
+small block, a session that keeps its driving cells, one that leaves its clocks ideal, a model
+with an ideal clock, and a fast model that carries the slow corner's delays.
+
+A top level uses the models with its clocks propagated: the timer then takes each clock-to-output
+arc whole, while with an ideal clock it takes the model's clock tree latency off again. The
+model's delay arcs carry the corner's delays without derate, and its setup and hold arcs carry the
+block's paths with the block's derates, so the top applies its cell-delay derates to the block's
+cell as to any other. ``make model-check-NAME`` times every data port so, in a top around the
+model, and flat on the hand-off netlist and SPEF with the block's derates, with the same clocks,
+loads, port delays of 0 and ports' false paths, at SS and at FF, and requires every setup and hold
+slack to agree within the hand-off tolerance (20.3 ps; 18.1 ps for the fast grade). ``make
+model-check-refuses`` shows it refusing the typical model given as the slow one. The figures of
+run R14 are in the subsection Timing models against flat timing.
+
+Timing models of releases 1.0 and 1.1 as first declared
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models handed over with release 1.0 (commit 47776d2) and with release 1.1 as first
+declared (commit 27b5352) are wrong and are replaced by those of run R14. Their sessions left the
+clocks ideal, so the models had no clock tree latency, and each arc from a clock port also counted
+the constraints' driving cell, which ``set_drive 0`` had been meant to take off but does not in
+the timer. In a top around the base's slow model of release 1.1 the clock-to-output arcs were
+about 240 ps short: output setup read up to 260 ps and input hold up to 268 ps better than the
+same block timed flat (956 of 958 port figures beyond 20.3 ps). The netlists, parasitics,
+constraints, abstracts and GDS of those releases are not affected; their hand-off timing check
+does not read the models.
 
 The parasitics are extracted from the final layout with the kit's extraction rules and the
 platform's via resistances, as the sign-off extracts them. The kit has one set of rules, so the
@@ -329,3 +360,27 @@ Shift hold reads better than at sign-off because of the kit's clock gates. In sh
 edge through a gate, so the registers behind the lane gates go untimed. The sign-off times them,
 and its worst shift hold path ends behind a lane gate. A top level that times the block flat in
 shift mode must take the same care.
+
+Timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-check-NAME`` (run R14) compares, for each of the 479 data ports with a clock, the
+worst setup and hold slack through the model in a top with the same slack timed flat on the
+hand-off netlist and SPEF. The largest differences, model minus flat:
+
+========  ================  ================  ================  ================  =========
+Revision  Setup, SS         Hold, SS          Setup, FF         Hold, FF          Tolerance
+========  ================  ================  ================  ================  =========
+base      −13.1 ps          +11.8 ps          −5.1 ps           +4.8 ps           20.3 ps
+eco_a     −13.1 ps          +11.8 ps          −5.1 ps           +4.8 ps           20.3 ps
+eco_b     −13.1 ps          +11.8 ps          −5.1 ps           +4.8 ps           20.3 ps
+eco_ab    −13.1 ps          +11.8 ps          −5.1 ps           +4.8 ps           20.3 ps
+fast      −5.2 ps           +4.5 ps           −2.6 ps           +2.7 ps           18.1 ps
+========  ================  ================  ================  ================  =========
+
+The largest differences in the revisions are at ``scan_in[6]``; the model reads its setup 13.1 ps
+worse and its hold 11.8 ps better than flat timing at SS, so a top level that times the block
+through the model should allow 12 ps more hold margin at that scan input than the model shows.
+The models' clock tree latencies (R14) are 239.6 to 240.0 ps for ``clk_dfe`` and 250.4 ps for
+``clk_in`` at SS in the revisions, and 269.6 and 266.8 ps in the fast grade; the median
+clock-to-output arc at SS is 352 ps in the revisions and 358 ps in the grade.

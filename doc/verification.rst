@@ -79,9 +79,22 @@ its patched RTL, with the same survivor (runs R05 to R07).
 The fast speed grade runs the frozen RTL and the released testbench unchanged. Its sign-off ran
 the same ten runs, coverage and mutant draw with the same survivor, and its netlist runs on the
 grade's synthesized and final netlists, from the grade's description of the design with its
-clocks (run R12, and again in the release run R13). The workload run of the grade's idle-power check passes the period to the
+clocks (run R12, and again in the release runs R13 and R14). The workload run of the grade's idle-power check passes the period to the
 testbench as ``+period_ns=0.9042``; no change of the testbench, the model or the run list was
 needed for the grade.
+
+Hand-off timing models
+----------------------
+
+The timing models of the hand-off views are checked against the block itself, not against the
+testbench. ``make views-NAME`` fails a model with a zero clock tree latency or with delays that
+are not ordered SS > TT > FF, and ``make model-check-NAME`` times every data port through the
+model in a top and flat on the hand-off netlist and SPEF, at SS and FF, and fails a port whose
+setup or hold slack differs by more than the hand-off tolerance. Both run in ``make signoff`` for
+every revision and the grade; ``make views-refuses`` (in CI) and ``make model-check-refuses`` show
+them refusing bad models. The models of releases 1.0 and 1.1 as first declared had no clock tree
+latency and fail both checks (the integration notes, section Hand-off views); those of run R14
+pass them.
 
 Open items
 ----------

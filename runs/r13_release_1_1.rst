@@ -1,6 +1,9 @@
 R13: release run of 1.1
 =======================
 
+The timing models that this run wrote had no clock tree latency; they are replaced by those of
+run R14, which repeated this release run with corrected models. The rest of this record stands.
+
 The release candidate, commit 27b5352, was cloned into an empty folder beside the project's
 locked limits, with an empty build folder, and built and signed off from its sources alone by
 ``make signoff`` and then ``make release``, on a machine that held no earlier build. Two earlier

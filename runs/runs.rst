@@ -151,6 +151,17 @@ parasitics are estimated from placement.
      - 0
      - 0
      - 20,394 core
+   * - R14
+     - 8f5db4b
+     - release 1.1 again, with timing models that carry the clock tree: the four revisions and
+       the fast grade from a clean clone, whole sign-offs, model checks and release bars
+     - 54,224 to 57,459
+     - +50.2
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 20,394 core
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -170,6 +181,7 @@ Records:
 * `R11: two fast-grade layouts that the frozen check refused <r11_fast_rejected.rst>`_
 * `R12: the fast grade, placed, routed and signed off <r12_fast_routed.rst>`_
 * `R13: release run of 1.1 <r13_release_1_1.rst>`_
+* `R14: release run of 1.1 with corrected timing models <r14_release_1_1.rst>`_
 
 ``final_databases.sha256`` holds the sums of the five final DEFs as signed off (the four
 revisions and the fast grade), written by ``make record-rebuilt``.
