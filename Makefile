@@ -2,6 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
+# Every recipe runs after the one before it, with -j too: an ECO revision's rules read files that
+# an earlier revision's build leaves, and each stage already uses its own pinned thread count.
+.NOTPARALLEL:
 
 NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/terrapin_cfr_func.sdc
