@@ -69,10 +69,15 @@ $(eval $(call stamp,power,flow/power.tcl $(FLOW_SHARED) $(PNR_DIR)/4_taps.odb))
 $(PNR_DIR)/5_power.odb: $(PNR_DIR)/power.sha256
 	$(call run_stage,power)
 
+# a derivative with spare cells places them before the chains are stitched
+SPARE_STAGE ?=
 $(eval $(call stamp,global_place,flow/global_place.tcl $(FLOW_SHARED) $(PNR_DIR)/5_power.odb $(SDC)))
+$(eval $(call stamp,spares,flow/spares.tcl $(FLOW_SHARED)))
 $(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_SHARED) $(SDC)))
-$(PNR_DIR)/6_global_place.odb $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/global_place.sha256 $(PNR_DIR)/scan_stitch.sha256
+$(PNR_DIR)/6_global_place.odb $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/global_place.sha256 $(PNR_DIR)/scan_stitch.sha256 \
+    $(if $(SPARE_STAGE),$(PNR_DIR)/spares.sha256)
 	$(call run_stage,global_place)
+	$(if $(SPARE_STAGE),$(call run_stage,spares))
 	$(call run_stage,scan_stitch)
 
 $(eval $(call stamp,repair_design,flow/repair_design.tcl $(FLOW_SHARED) $(PNR_DIR)/6_global_place.odb $(SDC)))
@@ -135,6 +140,17 @@ $(PNR_DIR)/routed.png: $(PNR_DIR)/routed_picture.sha256
 	LAYOUT_DEF=$(FINAL_DIR)/terrapin_cfr.def LAYOUT_PNG=$@ LAYOUT_VIEW=routing \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/layout_picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1
 	@test -s $@
+
+# routing demand by layer at the macros' pin edges and over the die, from a global route of the
+# clock-tree database, with its map
+.PHONY: route-demand
+route-demand: $(PNR_DIR)/9_cts.odb
+	@mkdir -p $(PNR_DIR)/demand
+	LAYOUT_ODB=$(PNR_DIR)/9_cts.odb DEMAND_DIR=$(PNR_DIR)/demand $(PNR) scripts/route_demand.tcl \
+	  > $(PNR_DIR)/demand/demand.log 2>&1 || { tail -n 20 $(PNR_DIR)/demand/demand.log; exit 1; }
+	python3 scripts/congestion_picture.py $(PNR_DIR)/demand/route_demand_gcells.csv $(PNR_DIR)/9_cts.def \
+	  $(PNR_DIR)/demand/congestion.png
+	@cat $(PNR_DIR)/demand/route_demand.rpt
 
 .PHONY: cts route final gds layout layout-report
 cts: $(PNR_DIR)/9_cts.odb
@@ -232,6 +248,12 @@ power-sources-fast:
 	$(MAKE) --no-print-directory $(FAST) floorplan
 	python3 scripts/power_sources.py build/fast/pnr/5_power.def signoff/power_fast.toml 1.125
 
+# the dense derivative's: its own grid under the smaller outline
+.PHONY: power-sources-dense
+power-sources-dense:
+	$(MAKE) --no-print-directory $(DENSE) floorplan
+	python3 scripts/power_sources.py build/dense/pnr/5_power.def signoff/power_dense.toml
+
 # sign-off checks that need only the sources, and the constraints on the placed layout
 SIGNOFF_CONFIG ?= signoff/terrapin_cfr.toml
 
@@ -256,7 +278,7 @@ equivalence-all: equivalence equivalence-placed
 # every step runs, and the last line counts them
 ci:
 	@bash scripts/ci_steps.sh signoff-function signoff-function-revisions synth ci-flow equivalence-all signoff-early \
-	  ci-fast views-refuses
+	  ci-fast ci-dense views-refuses
 
 # own checks of the targets that the sign-off command does not measure
 # They read the routed layout, or the placed one until the routed one exists. The clock tree is
@@ -352,6 +374,19 @@ own-refuse-outline: | $(OWN_DIR)/refused
 	$(call own_refuses,outline,a core 1.5 times as tall as wide,FLOORPLAN_DEF=$(OWN_DIR)/refused/outline_squat.def \
 	  PLACED_DEF=$(PNR_DIR)/8_detail_place.def $(OPENROAD) scripts/check_floorplan.tcl,core aspect ratio)
 
+# the derivative's outline check, given the base's floorplan as the derivative's
+.PHONY: dense-outline-refuses-base
+dense-outline-refuses-base: build/dense/pnr/8_detail_place.odb $(PNR_DIR)/1_floorplan.odb
+	@mkdir -p build/dense/own/refused
+	@if GRADE_SETTINGS=flow/dense_settings.tcl FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
+	    PLACED_DEF=build/dense/pnr/8_detail_place.def $(OPENROAD) scripts/check_floorplan.tcl \
+	    > build/dense/own/refused/outline_base.log 2>&1; then \
+	  echo "outline check passed the base's outline as the derivative's"; exit 1; \
+	fi
+	@grep -q '^FAIL utilization .* is not 65%' build/dense/own/refused/outline_base.log \
+	  || { echo "outline check refused the base's outline for another reason"; tail -n 5 build/dense/own/refused/outline_base.log; exit 1; }
+	@echo "outline check refuses the base's outline as the derivative's: $$(grep -m1 '^FAIL' build/dense/own/refused/outline_base.log)"
+
 own-refuse-clock-tree: | $(OWN_DIR)/refused
 	python3 tests/clock_tree_bad_def.py $(TREE_LAYOUT).def $(OWN_DIR)/refused/clock_slow_leaf.def
 	$(call own_refuses,clock_tree,a slow leaf buffer,LAYOUT_DEF=$(OWN_DIR)/refused/clock_slow_leaf.def \
@@ -399,6 +434,13 @@ signoff: synth layout views $(MACRO_VIEWS) build/fast/design.json
 	    $(MAKE) --no-print-directory $(FAST) $$target || status=1; \
 	  done; \
 	  for target in handoff-check-fast model-check-fast loop-slack-fast loop-reserve-refuses; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	  done; \
+	  signoff run signoff/terrapin_cfr_dense.toml || status=1; \
+	  for target in own-checks own-checks-refuse scan-shift-final equivalence-final; do \
+	    $(MAKE) --no-print-directory $(DENSE) $$target || status=1; \
+	  done; \
+	  for target in dense-outline-refuses-base handoff-check-dense model-check-dense loop-slack-dense; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	  done; \
 	  exit $$status
@@ -493,6 +535,28 @@ own-refuse-frozen: | $(OWN_DIR)/refused
 	$(call own_refuses,frozen,a macro moved by 1 um,python3 scripts/check_frozen.py $(FROZEN_START) \
 	  $(OWN_DIR)/refused/moved_macro.def,macro .* moved)
 
+# own checks of the dense derivative beside the base's: its spare cells, and its pins' layers
+# and shapes, which the sign-off's frozen pin order leaves out
+SPARE_CHECK = python3 scripts/check_spares.py $(1) build/final/terrapin_cfr.def build/rev/eco_a/final/terrapin_cfr.def \
+  $(PNR_DIR)/scan_chains.txt
+
+.PHONY: own-spares own-pins own-refuse-spares own-refuse-pins
+own-spares: | $(OWN_DIR)
+	$(call own_check,spares,$(OWN_LAYOUT).def,$(call SPARE_CHECK,$(OWN_LAYOUT).def) $(OWN_LAYOUT).v,^spare check)
+	@sed -n '/^lane\|^kind\|^general/,$$p' $(OWN_DIR)/spares.log | grep -v '^FAIL' | head -n 80 > $(OWN_DIR)/spares.txt
+
+own-pins: | $(OWN_DIR)
+	$(call own_check,pins,$(OWN_LAYOUT).def,python3 scripts/check_pins.py $(OWN_LAYOUT).def build/final/terrapin_cfr.def)
+
+own-refuse-spares: | $(OWN_DIR)/refused
+	python3 tests/spares_bad_def.py $(OWN_LAYOUT).def $(OWN_DIR)/refused/spares_lane2_no_ao32.def
+	$(call own_refuses,spares,lane 2 without its AO32 spares,$(call SPARE_CHECK,$(OWN_DIR)/refused/spares_lane2_no_ao32.def),lane 2 AO32)
+
+own-refuse-pins: | $(OWN_DIR)/refused
+	python3 tests/pins_bad_def.py $(OWN_LAYOUT).def $(OWN_DIR)/refused/pin_on_m6.def
+	$(call own_refuses,pins,a pin taken to M6,python3 scripts/check_pins.py $(OWN_DIR)/refused/pin_on_m6.def \
+	  build/final/terrapin_cfr.def,s_axis_tdata\[5\] is M6)
+
 REVISION_OWN = OWN_DIR=build/rev/$(1)/own OWN_LAYOUT=build/rev/$(1)/final/terrapin_cfr \
   TREE_LAYOUT=build/rev/$(1)/final/terrapin_cfr OWN_SPEF=LAYOUT_SPEF=build/rev/$(1)/pnr/eco_route.spef \
   FROZEN_START=build/final/terrapin_cfr.def REV_RTL=build/rev/$(1)/src/rtl \
@@ -546,16 +610,58 @@ build/fast/design.json: design.json scripts/grade_design.py
 	python3 scripts/grade_design.py design.json 0.9042 1.8084 constraints/terrapin_cfr_fast_func.sdc $@
 endif
 
+# dense derivative
+# The derivative is the base's synthesized netlist, constraints and pins, laid out again in a 2:1
+# core at 65% starting utilization into build/dense, with its own flow settings and spare cells;
+# each base target runs on it as make dense-TARGET.
+DENSE := NETLIST=build/synth/terrapin_cfr.v PNR_DIR=build/dense/pnr FINAL_DIR=build/dense/final \
+  SCAN_DIR=build/dense/scan OWN_DIR=build/dense/own EQCHECK_PLACED_DIR=build/dense/eqcheck_placed \
+  EQCHECK_FINAL_DIR=build/dense/eqcheck_final GRADE_SETTINGS=flow/dense_settings.tcl \
+  PIN_SOURCE=build/final/terrapin_cfr.def SPARE_STAGE=spares SIGNOFF_CONFIG=signoff/terrapin_cfr_dense.toml \
+  EARLY_OUT=build/signoff/early_dense \
+  OWN_CHECKS="own-outline own-clock-tree own-vt-mix own-idle-power own-reset-x own-spares own-pins" \
+  OWN_VERDICTS="outline clock_tree vt_mix idle_power reset_x_rtl reset_x_netlist spares pins" \
+  OWN_REFUSALS="own-refuse-outline own-refuse-clock-tree own-refuse-vt-mix own-refuse-idle-power own-refuse-reset-x \
+    own-refuse-spares own-refuse-pins"
+
+ifeq ($(GRADE_SETTINGS),)
+.PHONY: dense
+dense: build/dense/final/terrapin_cfr.gds
+	$(MAKE) --no-print-directory $(DENSE) pictures build/dense/pnr/routed.png
+
+build/dense/final/terrapin_cfr.gds: FORCE $(FINAL_DIR)/terrapin_cfr.def $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory $(DENSE) gds
+
+dense-%: FORCE
+	$(MAKE) --no-print-directory $(DENSE) $*
+
+# CI: the derivative's placement with its spare cells, the floorplan check and its refusal of the
+# base's outline, and the sign-off's early checks
+.PHONY: ci-dense
+ci-dense: $(FINAL_DIR)/terrapin_cfr.def $(SYNTH_NETLIST) $(MACRO_VIEWS)
+	$(MAKE) --no-print-directory $(DENSE) report check-floorplan scan-shift signoff-early
+	$(MAKE) --no-print-directory dense-outline-refuses-base
+endif
+
 # forward loop slack of each lane at the slow corner, read from a revision's hand-off views
 # The fast grade must keep change A's reserve of 150 ps on every path into the loop register.
 LOOP_RESERVE_fast := LOOP_RESERVE_PS=150
-.PHONY: $(foreach rev,base $(ECO_REVISIONS) fast,loop-slack-$(rev)) loop-reserve-refuses
-$(foreach rev,base $(ECO_REVISIONS) fast,loop-slack-$(rev)): loop-slack-%: views-%
+LOOP_RESERVE_dense := LOOP_RESERVE_PS=150
+.PHONY: $(foreach rev,base $(ECO_REVISIONS) fast dense,loop-slack-$(rev)) loop-reserve-refuses
+$(foreach rev,base $(ECO_REVISIONS) fast dense,loop-slack-$(rev)): loop-slack-%: views-%
 	$(LOOP_RESERVE_$*) LOOP_NETLIST=$(HANDOFF_DIR)/$*/terrapin_cfr.v LOOP_SPEF=$(HANDOFF_DIR)/$*/terrapin_cfr_slow.spef \
 	  LOOP_SDC=$(HANDOFF_DIR)/$*/terrapin_cfr_func.sdc $(HANDOFF_TIMER) scripts/loop_slack.tcl \
 	  > $(HANDOFF_DIR)/$*/loop_slack.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/$*/loop_slack.log; exit 1; }
 	@grep -h '^lane\|^FAIL' $(HANDOFF_DIR)/$*/loop_slack.log | tee $(HANDOFF_DIR)/$*/loop_slack.txt
 	@test $$(grep -c '^lane' $(HANDOFF_DIR)/$*/loop_slack.txt) = 4
+
+# worst setup slack at SS of the path classes that an outline moves, from a revision's hand-off views
+.PHONY: $(foreach rev,base $(ECO_REVISIONS) fast dense,class-slack-$(rev))
+$(foreach rev,base $(ECO_REVISIONS) fast dense,class-slack-$(rev)): class-slack-%: views-%
+	CLASS_NETLIST=$(HANDOFF_DIR)/$*/terrapin_cfr.v CLASS_SPEF=$(HANDOFF_DIR)/$*/terrapin_cfr_slow.spef \
+	  CLASS_SDC=$(HANDOFF_DIR)/$*/terrapin_cfr_func.sdc $(HANDOFF_TIMER) scripts/class_slack.tcl \
+	  > $(HANDOFF_DIR)/$*/class_slack.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/$*/class_slack.log; exit 1; }
+	@grep -v '^Warning\|^\[' $(HANDOFF_DIR)/$*/class_slack.log | grep ' ps ' | tee $(HANDOFF_DIR)/$*/class_slack.txt
 
 # the reserve check, asked for 300 ps on the fast grade, must refuse it
 loop-reserve-refuses: views-fast
@@ -573,7 +679,7 @@ loop-reserve-refuses: views-fast
 # and a rebuild from a clean checkout must give the same files.
 REBUILT_SUMS := runs/final_databases.sha256
 FINAL_DEFS := $(FINAL_DIR)/terrapin_cfr.def $(foreach rev,$(ECO_REVISIONS),build/rev/$(rev)/final/terrapin_cfr.def) \
-  build/fast/final/terrapin_cfr.def
+  build/fast/final/terrapin_cfr.def build/dense/final/terrapin_cfr.def
 
 .PHONY: check-rebuilt record-rebuilt release
 check-rebuilt:
@@ -586,7 +692,7 @@ record-rebuilt:
 release:
 	@status=0; \
 	  for config in $(SIGNOFF_CONFIG) $(foreach rev,$(ECO_REVISIONS),signoff/terrapin_cfr_$(rev).toml) \
-	    signoff/terrapin_cfr_fast.toml; do \
+	    signoff/terrapin_cfr_fast.toml signoff/terrapin_cfr_dense.toml; do \
 	    signoff run $$config --release --out build/signoff/release_$$(basename $$config .toml) || status=1; \
 	  done; \
 	  $(MAKE) --no-print-directory check-rebuilt || status=1; \

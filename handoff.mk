@@ -32,6 +32,16 @@ HANDOFF_GRADE_fast := SDC=constraints/terrapin_cfr_fast_func.sdc GRADE_SETTINGS=
 HANDOFF_GRADE_FILES_fast := constraints/terrapin_cfr_fast_func.sdc constraints/terrapin_cfr_fast_margins.sdc \
   flow/fast_settings.tcl
 
+# the dense derivative, built into build/dense with the base's constraints
+HANDOFF_REVISIONS += dense
+HANDOFF_FINAL_dense := build/dense/final
+HANDOFF_ROUTE_SPEF_dense := build/dense/pnr/10_route.spef
+HANDOFF_SIGNOFF_dense := build/signoff/terrapin_cfr_dense
+HANDOFF_TOLERANCE_PS_dense := $(HANDOFF_TOLERANCE_PS)
+HANDOFF_SDC_STEM_dense := constraints/terrapin_cfr_
+HANDOFF_GRADE_dense := GRADE_SETTINGS=flow/dense_settings.tcl
+HANDOFF_GRADE_FILES_dense := flow/dense_settings.tcl
+
 define handoff_rules
 $(HANDOFF_DIR)/$(1)/logs $(HANDOFF_DIR)/$(1)/check:
 	mkdir -p $$@

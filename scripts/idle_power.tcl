@@ -44,8 +44,13 @@ foreach window {full idle} {
   set total [dict get $power Total total]
   set macro [dict get $power Macro total]
   set pad [dict get $power Pad total]
+  set clock [dict get $power Clock total]
+  set leakage 0.0
+  foreach group {Sequential Combinational} {
+    set leakage [expr {$leakage + [dict get $power $group leakage]}]
+  }
   dict set results $window [dict create cells [expr {$total - $macro - $pad}] macros $macro \
-    annotated $annotated unannotated $unannotated]
+    clock $clock leakage $leakage annotated $annotated unannotated $unannotated]
 }
 
 proc milliwatts {window key} {
@@ -56,6 +61,14 @@ foreach window {full idle} label {"full load" "all muted"} {
   puts [format "%-10s standard cells %s mW, macros %s mW, %d pins annotated, %d not" $label \
     [milliwatts $window cells] [milliwatts $window macros] \
     [dict get $results $window annotated] [dict get $results $window unannotated]]
+}
+
+# the standard cells' power split into the clock network, the other cells' leakage and the rest
+foreach window {full idle} label {"full load" "all muted"} {
+  set rest [expr {[dict get $results $window cells] - [dict get $results $window clock] \
+    - [dict get $results $window leakage]}]
+  puts [format "%-10s clock network %s mW, leakage of the other cells %s mW, the rest %.3f mW" $label \
+    [milliwatts $window clock] [milliwatts $window leakage] [expr {1e3 * $rest}]]
 }
 
 set failed 0
