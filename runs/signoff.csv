@@ -20,6 +20,27 @@ terrapin_cfr,setup_slack_ns,0.05038
 terrapin_cfr,synth_cells,49961
 terrapin_cfr,timed_endpoints,50009
 terrapin_cfr,wire_length_um,208285
+terrapin_cfr_dense,bench_cycles,3547
+terrapin_cfr_dense,bench_full_end_ns,2562.31
+terrapin_cfr_dense,bench_full_start_ns,1747.91
+terrapin_cfr_dense,bench_idle_end_ns,3152.75
+terrapin_cfr_dense,bench_idle_start_ns,2745.55
+terrapin_cfr_dense,bench_latency_cycles,156
+terrapin_cfr_dense,bench_samples_per_cycle,4
+terrapin_cfr_dense,cell_area_um2,8751.12
+terrapin_cfr_dense,core_area_um2,15089
+terrapin_cfr_dense,die_area_um2,16233.7
+terrapin_cfr_dense,excepted_endpoints,532
+terrapin_cfr_dense,exceptions,7
+terrapin_cfr_dense,hold_slack_ns,0.008155
+terrapin_cfr_dense,max_delays_ns,1.0172
+terrapin_cfr_dense,multicycles,1
+terrapin_cfr_dense,period_ns,1.0172
+terrapin_cfr_dense,power_mw,31.1585
+terrapin_cfr_dense,setup_slack_ns,0.044169
+terrapin_cfr_dense,synth_cells,49961
+terrapin_cfr_dense,timed_endpoints,50145
+terrapin_cfr_dense,wire_length_um,183861
 terrapin_cfr_eco_a,bench_cycles,3547
 terrapin_cfr_eco_a,bench_full_end_ns,2562.31
 terrapin_cfr_eco_a,bench_full_start_ns,1747.91
