@@ -360,3 +360,211 @@ violation; placement filled 54.3% of the core. The forward loop keeps 188.7 ps i
 worst lane (lane 1) against the 150 ps reserve. Run R11 holds the two layouts that were rejected
 before it: one on a core sized by utilization, whose outline the sign-off refused, and one whose
 pins the pin placer had moved.
+
+Dense derivative
+----------------
+
+The dense derivative is the base laid out again in a quarter less area, for a front-end ASIC that
+carries two instances. Function, RTL, testbench, synthesized netlist, constraints of both modes,
+clocks (983.04 and 491.52 MHz), port budgets, port names, pin sides, pin order, pin layers and
+the 12 macros are the base's. Floorplan, pin places along the shorter edges, placement, scan,
+clock trees, repair and routing are done again, and the derivative carries spare cells. It builds
+into ``build/dense`` with ``make dense`` and signs off with its own configuration,
+``signoff/terrapin_cfr_dense.toml``.
+
+Outline
+^^^^^^^
+
+The core is sized by the floorplan script from the netlist at 65% in place of 48%, with the base's
+aspect ratio and margins. The cells and macros of the synthesized netlist take 9,786.8 µm²
+(7,375.8 µm² of cells and 2,411.0 µm² of macros), so a 65% core is 15,057 µm², which the site and
+row grid give as 1607 sites by 644 rows.
+
+=========================  ==========================  ==========================
+Figure                     Base                        Derivative
+=========================  ==========================  ==========================
+core                       100.980 × 201.960 µm        86.778 × 173.880 µm
+rows, rows a lane band     748, 187 (50.49 µm)         644, 161 (43.47 µm)
+starting utilization       47.99%                      64.86%
+die                        105.300 × 206.280 µm        91.098 × 178.200 µm
+die area                   21,721.3 µm²                16,233.7 µm² (−25.3%)
+=========================  ==========================  ==========================
+
+The die is 16.3 µm² inside the 16,250 µm² goal, so the next row of four (four more rows, to keep
+the lane bands equal) would break it, and a denser core is the only way to a smaller die. The
+project's outline check (``check_floorplan.tcl``) measures the utilization on the floorplan's own
+DEF against the configuration's 65% ± 1 and the aspect ratio against 2.0, and
+``make dense-outline-refuses-base`` shows it refusing the base's floorplan given as the
+derivative's (``FAIL utilization 47.99% is not 65% +- 1``).
+
+The base's layout at the new area
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The plan is worked from the base's final layout and its global route (run R04), measured with
+``scripts/region_density.py`` and ``make route-demand`` (the router's global route of the
+clock-tree database, with the flow's layers and adjustment).
+
+The base's standard cells fill 48.8% of the room left by the macros, and evenly: the port strips
+(10 µm along the west and east edges) 59.1% and 56.4%, the rows between the lane pairs 56.0%, the
+rest of the lane bands 56.8%. The 10 µm keep-outs at the macros' pin edges hold 2.4%, the taps
+and a few hold buffers. Routing takes 13.2% of the tracks over the die, M4 being the fullest layer
+at 20.1%. A strip of 10 µm west of each macro's pin edge takes at most 18.3% of M4 (the 128x64)
+and 23.4% of M6. The tightest spot of the global route lies inside the west edge of a 128x64,
+over the macro, where the macro's own obstruction leaves only M5 to M7: 93% of what detailed
+routing can fill. It is horizontal traffic between the lane's west half and its recursions
+crossing the macro column, not the macro's pins.
+
+Scaled to the derivative, the same cells and nets in 74.7% of the area give:
+
+* Cell density. The cells after repair and the clock tree take about 8,760 µm² in the base. The
+  derivative's rows outside the macros and 3 µm keep-outs hold 11,793 µm², so the standard cells
+  fill about 74% of them, 75% with the spares, and the base's even spread gives each region about
+  that figure. Placement keeps no padding between cells and a target density of 0.75, so that
+  the placer spreads the cells over the whole core.
+* Keep-outs. Twelve keep-outs of the base's 10 µm take 2,704 µm², which would raise the fill of
+  the rest to about 88%. The first trial (run R15) kept them with the base's one-site placement
+  padding and did not fit in the rows at all.
+* Routing. Wire length falls with the die's side (×0.86) and tracks with its area (×0.75), so
+  usage rises by about 15%: to about 15% over the die and 23% on M4. The pin-edge strips fill
+  more than that, because cells now come within 3 µm of the pins.
+* The macro column. The 128x64 keeps its 33.6 µm in a band of 43.47 µm, so the height beside it
+  falls from 16.9 to 9.9 µm, and the horizontal tracks across the column (M4 beside the macro, M6
+  over the band) from about 1,141 to 885 a band. The lane's nets that cross the column are the
+  same, so the base's tight spot of 93% becomes about 120% at equal routes. It is relieved only
+  by the placer moving the crossing nets' cells along the column, and the routing stage refuses
+  any overflow at global route, before repair and detailed routing.
+
+Floorplan
+^^^^^^^^^
+
+The lane bands, the parser's rows between lanes 1 and 2, the back-to-back macro pairs and the
+macro columns keep the base's order, so that each lane runs west to east as its data does. The
+macros stand at the same shares of the core's width (0.48, 0.72 and 1.00), which puts the 128x64,
+64x28 and 64x64 at x = 39.58, 57.29 and 80.57 µm, each with its M4 pins facing west.
+
+At each pin edge the derivative keeps 3 µm of free rows in place of 10 µm. The 128x64's edge has
+700 M4 tracks for its 200 pins, and the 64x28's 125 for 65, so the escape takes 29% and 52% of
+the tracks before other nets. The pins escape west on M4 above the cells, and the free rows keep
+the first via of each pin clear of cell pins. The 7 µm given back at each of the 12 macros,
+1,893 µm² in all, is what keeps the rest of the core near 75%. A channel of limited density
+beside the keep-out (5 µm at 60%) was tried in run R15 and dropped, because the placer left it
+nearly empty (5.9% filled) and pushed the rest of the core to 84.6%.
+
+The input ports stay on the west edge and the outputs on the east edge, each lane's pins inside
+its own band, and the clocks, resets and scan on the south edge. Each pin keeps its layer, shape
+and order, and its share of its edge (of the core's edge on the west and east, where the lane
+bands are, of the die's on the south), on the nearest free track no closer to the pin before it
+than the base's two tracks. The sign-off's frozen check holds the ports and their order on each
+edge, and ``check_pins.py`` the layers and shapes. A few ``m_env`` pins of lanes 0, 1 and 3 now
+face the 64x64, which stands against the east edge, so their flops sit beside the macro's ends;
+the modulator outputs keep their class's slack (below).
+
+Path classes
+^^^^^^^^^^^^
+
+A smaller die shortens every wire at equal topology, so no class is expected to lose slack by
+distance. What it can lose is the detours and buffers of a congested region. The classes that
+the outline moves, with the base's worst setup slack at SS from its hand-off views
+(``make class-slack-base``):
+
+===================================  =========  ===========================================
+Class                                Base (ps)  In the derivative
+===================================  =========  ===========================================
+lane registers into the macros       +227.8     12% shorter from the lane logic to the pins
+macro outputs to the lane registers  +747.0     read data lands in flops beside the pin edge
+input ports to the capture flops     +946.3     the west strip, filled to about 77%
+lane registers to the DPD outputs    +360.7     the east strip, 14% shorter in y
+lane registers to the modulator      +251.3     the tightest port budget (560 ps)
+synchronized resets to the flops     +243.5     a tree over 75% of the base's area
+forward recursion into ``e_value``   +135.1     the reserve of 150 ps for change A
+register to register (worst)         +50.4      the base's signed-off WNS
+===================================  =========  ===========================================
+
+The forward recursion is a single-cycle loop whose cells stay together in either outline, but
+its worst input (``fall_step`` from the lane registers) crosses the lane, through the congestion
+of the macro column. The reserve of 150 ps is checked on every path into ``e_value`` of each lane
+by ``make loop-slack-dense``. Change A spent up to 184 ps of it in the base (lane 1, run R05), so
+the derivative's slack into ``e_value`` is recorded beside the reserve.
+
+Clock tree, hold and the power grid
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The clock tree keeps the base's trunk and spine, the lane gates near their bands' centres, the
+skew bound of 30 ps, the macros' clock advance of 60 ps at SS (about 30 ps at FF) and the short
+``clk_in`` tree with its delay cells at the root. The sinks are the same 11,844 flops and 68
+spare flops on 75% of the area, so the leaves are shorter and the insertion delay is expected
+near the base's 237 ps at SS. The ``clk_in`` root delay is set by the tree builder against the
+``clk_dfe`` insertion of this layout, so the gearbox crossing keeps the base's balance.
+
+Hold must meet with the 8 ps uncertainty at SS and FF, in both modes. Repair uses the base's
+margins on top of it (10 ps after the tree, 5 ps after routing), and the result is recorded
+against the base's +9.0 ps at FF. The hold buffers that the base placed in the pin-edge keep-outs
+go into the rows beside them, at the local density of about 75%. The macros' inputs depend on
+the clock advance, which is read at FF after the tree.
+
+The power grid keeps the base's rails, straps and pitches, so every row and macro is reached the
+same way. The same power in 74.7% of the area raises the current density by a third. The grid of
+the smaller die has 66 feed points in place of 98, so each feeds 1.5 times the current. The
+base's static drop is 1.05%, so the derivative's is expected between 1.4% (set by the rails
+between straps, ×1.34) and 1.6% (set by the mesh and its feeds, ×1.49), below the 3% limit for
+each rail.
+
+Spare cells
+^^^^^^^^^^^
+
+Spare cells let a late functional change be made in metal only on the routed database. They are
+placed by ``flow/spares.tcl`` after the first global placement, where each unit's cells have their
+places, and before the scan chains are stitched.
+
+* Lane sets. Each lane has a set of 71 cells beside its forward pass (the centre of the cells of
+  ``u_laneN.u_env.u_fall``), with half again as many of each cell, by function and drive, as change
+  A added to the worst lane in run R05: 35 AO32x1, 2 AO32x2, 9 OA332x1, 2 each of OA331x1,
+  OA22x2, OA211x2, OA222x2, AOI211x1 and NOR2x1, 3 AO22x1, 5 INVx1, 3 BUFx2 and 2 scan flops. They
+  are LVT, because change A sits on a single-cycle loop, and an LVT spare can stand for a cell of
+  either threshold.
+* General mix. One group of INV, BUF, NAND2, NOR2, AOI21, OAI21, AO22, AOI22 and a scan flop
+  stands at the middle of the free sites of each of 60 tiles (5 columns by 12 rows), 540 cells,
+  about 1% of the cells. A tile partly over a macro keeps its group in its own free rows, not at
+  the macro's edge. The kit has no 2:1 multiplexer cell, so AO22 with an inverter on the select
+  takes its place. The mix is RVT, as synthesis maps the logic.
+* Ties. Each group of at most ten spares has its own TIELO cell, and every input of a logic spare
+  is tied low to it; outputs are open. The spares and their tie nets are marked do-not-touch, so
+  that repair neither sizes nor removes them.
+* Flops. A spare flop has its data input tied and takes the clock of the nearest flop that is
+  clocked through no gate but a lane gate, so after the tree it hangs on a leaf of that lane's
+  gate or of the ungated clock. A spare flop behind a narrower gate (a table's, or one that
+  synthesis put on a few registers) would hold a state that depends on that gate's enable, which
+  the sign-off's equivalence proof could not decide (run R15). Change A's flop ``rose`` belongs on
+  the lane gate with ``e_value``, and each lane set's flops are there.
+* Scan. The spare flops are scan flops with their enable on ``scan_en`` and are stitched into
+  the chains of their band, so they are tested, the chains stay balanced and every flop of the
+  layout is in a chain. A spare flop taken into a change keeps its place in its chain.
+
+The spare cells and their ties take about 1.25% of the cell area. ``make dense-own-spares`` checks
+each lane's set against change A's cells in run R05 within 10 µm of the forward pass, the mix's
+share, the ties, the open outputs, and each spare flop's clock, tie and chain, and
+``make dense-own-refuse-spares`` shows it refusing a layout without lane 2's AO32 spares.
+
+Change A in metal only takes every cell from its lane's set: the compare ``rise > e_value`` and
+the hold select are the AO32, OA332 and smaller cells of R05, and ``rose`` is a lane-set flop,
+already on the lane gate and in a chain. The farthest spare of a set lies about 3 µm from the
+centre of the forward pass, whose cells lie within about 5 µm of it, so the wires to the spares
+are of the length of R05's own. The loop then needs what change A spent in R05 (up to 184 ps),
+which the derivative's slack into ``e_value`` must cover, and the new ``rose`` may sit on another
+leaf of the lane gate than ``e_value[15]``, within the tree's skew bound. No metal-only change A
+was made on the derivative, so this stays an estimate.
+
+What the derivative's layout gave
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run R15 judged three floorplans. The base's 10 µm keep-outs and one-site padding did not fit in
+the rows, and a density-limited channel beside 3 µm keep-outs stayed nearly empty while the rest
+of the core filled to 84.6%, so the derivative keeps 3 µm keep-outs alone, and the rest of the
+core filled to 74.1%. Run R16 routed that floorplan with no overflow on any layer after the global
+router's extra iterations, the tightest spot over a 128x64 at 90% (93% in the base), and no router
+violation. The whole sign-off passed with +44.2 ps of setup at SS and +8.2 ps of hold at FF
+(against the base's +9.0 ps), 55,106 cells of which 916 are spares and ties, SLVT on 0.9% of the
+cells, a static drop of 1.52% and idle power of 7.6% of full load. Every path class that crosses
+the die kept or gained slack, and the forward loop keeps at least 205.6 ps into ``e_value`` in
+every lane, against the reserve of 150 ps and the 184 ps that change A spent in the base's worst
+lane.

@@ -7,7 +7,10 @@ concrete cases through it. A second reading of the plan and the requirements add
 DR-21. The plan of the fast speed grade (the architecture's chapter Fast speed grade) was read by
 a reader with no part in it, who worked the forward recursion under the SLVT cap, the port
 budgets at the shorter period, hold at FF after the Vt change and the idle ratio through it; that
-reading added DR-22 to DR-28. Each finding below gives the failing case, its severity, the change made or the
+reading added DR-22 to DR-28. The plan of the dense derivative (the architecture's chapter Dense
+derivative) was read by a reader with no part in it, who worked pin access and overflow at a
+128x64's pin edge, repair buffers in the fuller rows, hold at FF, the IR drop and change A from the
+spares; that reading added DR-29 to DR-35. Each finding below gives the failing case, its severity, the change made or the
 reason for none, and the testbench run or flow run that covers it. Runs are named as the testbench
 names them (``test=NAME``).
 
@@ -240,3 +243,67 @@ names them (``test=NAME``).
        final layout.
      - ``make fast-own-checks`` (SLVT 1.8% of cells on the final layout, R12); the grade's
        sign-off ``slack`` (hold +8.65 ps at FF) and ``electrical``.
+   * - DR-29
+     - Dense derivative: the 128x64 keeps its 33.6 µm in a band of 43.47 µm, so the horizontal
+       tracks across the macro column (M4 beside it, M6 over the band) fall from about 1,141 to
+       885 a band while the lane's crossing nets stay, and the base's tight spot of 93% becomes
+       about 120% at equal routes, the overflow at the SRAMs that the specification names.
+     - high
+     - The plan states the case. No floorplan change was made, because the routing stage refuses
+       any overflow at global route, before repair and detailed routing, and the placer spreads
+       the crossing nets' cells along the column. The tight spot is measured on every layout.
+     - The routing stage's check at global route: no overflow on any layer after the extra
+       iterations, tightest spot 90% over lane 1's 128x64; ``make dense-route-demand``, M6 over
+       the 128x64 edge 29.7% (R16).
+   * - DR-30
+     - Dense derivative: the plan's room of 12,638 µm² counted the 3 µm keep-outs, so the cells
+       fill about 74% of the free rows, 75% with the spares, not 70%; the 10 µm case is 88%, and
+       the area given back is 1,893 µm². Repair and hold buffers have no rows kept free.
+     - high
+     - The plan's budget is corrected. Placement keeps no padding and a target density of 0.75;
+       no rows are kept free, and the repair figures are recorded by region.
+     - ``scripts/region_density.py`` on the final layout: 75.0% of the free rows, the west strip
+       77.7%; repair closed setup at +44.2 ps and hold at +8.2 ps (R16).
+   * - DR-31
+     - Dense derivative: change A spent up to 184 ps of the forward loop in the base (lane 1,
+       R05), more than the 150 ps reserve, and the lane sets had no AO32x2, of which change A
+       used one a lane, so half again of each cell was not met by drive.
+     - high
+     - Each lane set carries 35 AO32x1 and 2 AO32x2, and the spare check counts cells by function
+       and drive. The derivative's slack into ``e_value`` is recorded against change A's spend in
+       each lane. A metal-only change A on the derivative was not made.
+     - ``make dense-own-spares`` (by function and drive); ``make loop-slack-dense``: at least
+       205.6 ps into ``e_value`` in every lane, against 184 ps spent in R05's worst lane (R16).
+   * - DR-32
+     - Dense derivative: the plan gave no pass rule for hold and no figure of the macros' clock
+       advance at FF, and the hold buffers that the base placed in its 10 µm keep-outs must go
+       into the fuller rows; the ``clk_in`` root delay must follow the new ``clk_dfe`` insertion.
+     - medium
+     - The plan states hold with the 8 ps uncertainty at SS and FF in both modes as the rule, the
+       advance at FF (about 30 ps) and the ``clk_in`` balance set against the layout's own tree.
+     - The sign-off's ``slack``: hold +28.0 ps at SS and +8.2 ps at FF; mean arrivals of
+       ``clk_dfe`` and ``clk_in`` 228.4 and 239.2 ps at SS (R16).
+   * - DR-33
+     - Dense derivative: 16 of the 60 tile centres of the general mix fall on a macro or a
+       keep-out, so those groups were placed at the macros' edges, some in the fullest rows
+       beside the 64x64s' pin edges.
+     - medium
+     - Each group is placed at the middle of its tile's free sites, so that a tile over a macro
+       keeps its group in its own rows.
+     - The spare picture of R16; ``make dense-own-spares`` (60 tiles, 540 spares, 0.98%).
+   * - DR-34
+     - Dense derivative: the IR estimate scaled the base's drop by the current density alone,
+       although the smaller grid has 66 feed points in place of 98, and it gave one figure for two
+       rails.
+     - low
+     - The plan gives 1.4 to 1.6% from the two effects, for each rail.
+     - The sign-off's ``ir``: 1.52% on VSS and 0.91% on VDD (R16).
+   * - DR-35
+     - Dense derivative: the pins keep their shares of the shorter edges, so a few ``m_env`` pins
+       of lanes 0, 1 and 3 now face the 64x64 that stands against the east edge, and their flops
+       cannot stand at the edge.
+     - low
+     - None; the modulator outputs have the most slack left of the tight port classes, and the
+       pins keep the base's order.
+     - ``make class-slack-dense``: lane registers to the modulator outputs +254.9 ps against the
+       base's +251.3 ps (R16).

@@ -97,6 +97,59 @@ whole-run figure is 36.7 mW with the specification's macro power scaled to the g
 (14.0 mW), against 31.2 mW. The static IR drop from the same feed points as the base's is 1.23%
 of the supply against the specification's 3% for each rail, and 1.05% in the base.
 
+Dense derivative
+----------------
+
+The dense derivative, ``dense``, is the base's function, RTL, netlist, constraints, clocks, port
+budgets and macros in a quarter less area: a die of 91.098 × 178.200 µm (16,233.7 µm²) in place of
+105.300 × 206.280 µm, for a front-end ASIC whose two instances must take less room. Take it where
+the floorplan of the top level needs the area; it has the base's function, latency, power and
+timing at the ports, and it carries spare cells for a later change in metal only. It has no ECO
+revision yet: change A or B on the derivative would be a new change on its routed database.
+
+Its pins are the base's ports on the same edges, layers and shapes and in the same order on each
+edge, at the same share of the shorter edges: on the west and east edges at the base's share of
+the core's height, so that each lane's pins stay in its own band, and on the south edge at the
+base's share of the die's width. A top level that moves from the base to the derivative routes
+to new pin places, though not to a new order.
+
+=======================  ============================  ============================
+Pins                     Base                          Derivative
+=======================  ============================  ============================
+west, 264 on M4          y = 33.036 to 174.732 µm      y = 28.764 to 151.356 µm
+east, 204 on M4          y = 17.484 to 192.684 µm      y = 15.372 to 166.188 µm
+south, 23 on M5          x = 2.028 to 103.212 µm       x = 1.740 to 89.340 µm
+``clk_dfe``, ``clk_in``  x = 53.292, 42.156 µm         x = 46.092, 36.492 µm
+=======================  ============================  ============================
+
+Figures of the derivative's sign-off (run R16), with the base's (run R04) beside them:
+
+=============================================  ======================  ======================
+Figure                                         dense                   base
+=============================================  ======================  ======================
+setup slack, func, SS                          +44.2 ps                +50.4 ps
+hold slack, func, FF                           +8.2 ps                 +9.0 ps
+``clk_dfe`` mean arrival, SS / TT / FF         228.4 / 169.8 / 137.4   237.3 / 176.4 / 142.6
+``clk_in`` mean arrival, SS / TT / FF          239.2 / 178.6 / 143.9   249.3 / 187.0 / 150.9
+clock skew across the registers                20.3 ps                 16.0 ps
+port registers from the mean arrival           4.3 ps                  7.9 ps
+cells (taps and fill apart), spares included   55,106                  54,224
+static IR drop, worst rail                     1.52% (10.6 mV, VSS)    1.05% (7.3 mV)
+=============================================  ======================  ======================
+
+Arrivals are in ps. The derivative's clocks reach the registers 8.9, 6.6 and 5.2 ps earlier than
+the base's ``clk_dfe`` at SS, TT and FF, and 10.1, 8.4 and 7.0 ps earlier for ``clk_in``, so a
+top level balances its trees to the derivative's own timing views.
+
+Standard-cell power at TT from the testbench's workload (the project's idle check, run R16):
+38.8 mW at full load on four lanes and 2.96 mW with all lanes muted, 7.6%, against 39.1 mW,
+2.85 mW and 7.3% in the base. Of the muted power 1.41 mW is the clock network, which also clocks
+the 68 spare flops, 0.03 mW the other cells' leakage and 1.52 mW the rest. The sign-off's
+whole-run figure is 31.2 mW with the specification's macro power, as in the base. The static IR
+drop is 1.52% of the supply on VSS and 0.91% on VDD, against the specification's 3% for each
+rail, from the 66 feed points of the derivative's own grid (``signoff/power_dense.toml``), whose
+bumps keep the base's pitch of 50 µm.
+
 Pins
 ----
 
@@ -355,6 +408,18 @@ shift  SS      +835.5 ps  +835.5 ps   0.0 ps      +33.3 ps  +31.4 ps    +1.9 ps
 shift  FF      +872.0 ps  +872.0 ps   0.0 ps      +11.6 ps  +8.7 ps     +2.9 ps
 =====  ======  =========  ==========  ==========  ========  ==========  ==========
 
+The dense derivative's views, ``build/views/dense/`` (``make views-dense``), are checked by
+``make handoff-check-dense`` against its own sign-off (run R16) within 20.3 ps:
+
+=====  ======  =========  ==========  ==========  ========  ==========  ==========
+Mode   Corner  Setup      Signed off  Difference  Hold      Signed off  Difference
+=====  ======  =========  ==========  ==========  ========  ==========  ==========
+func   SS      +44.2 ps   +44.2 ps    0.0 ps      +28.0 ps  +28.0 ps    0.0 ps
+func   FF      +349.3 ps  +349.1 ps   +0.1 ps     +8.1 ps   +8.2 ps     0.0 ps
+shift  SS      +941.3 ps  +941.3 ps   0.0 ps      +35.8 ps  +28.0 ps    +7.9 ps
+shift  FF      +982.1 ps  +982.1 ps   0.0 ps      +11.4 ps  +8.2 ps     +3.2 ps
+=====  ======  =========  ==========  ==========  ========  ==========  ==========
+
 Shift hold reads better than at sign-off because of the kit's clock gates. In shift mode
 ``scan_en`` holds their test enable high, and with the kit's Liberty OpenSTA then passes no clock
 edge through a gate, so the registers behind the lane gates go untimed. The sign-off times them,
@@ -364,8 +429,8 @@ shift mode must take the same care.
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model-check-NAME`` (run R14) compares, for each of the 479 data ports with a clock, the
-worst setup and hold slack through the model in a top with the same slack timed flat on the
+``make model-check-NAME`` (run R14, and R16 for the dense derivative) compares, for each of the
+479 data ports with a clock, the worst setup and hold slack through the model in a top with the same slack timed flat on the
 hand-off netlist and SPEF. The largest differences, model minus flat:
 
 ========  ================  ================  ================  ================  =========
@@ -376,11 +441,13 @@ eco_a     −13.1 ps          +11.8 ps          −5.1 ps           +4.8 ps     
 eco_b     −13.1 ps          +11.8 ps          −5.1 ps           +4.8 ps           20.3 ps
 eco_ab    −13.1 ps          +11.8 ps          −5.1 ps           +4.8 ps           20.3 ps
 fast      −5.2 ps           +4.5 ps           −2.6 ps           +2.7 ps           18.1 ps
+dense     −9.0 ps           +7.4 ps           −3.8 ps           +3.6 ps           20.3 ps
 ========  ================  ================  ================  ================  =========
 
 The largest differences in the revisions are at ``scan_in[6]``; the model reads its setup 13.1 ps
 worse and its hold 11.8 ps better than flat timing at SS, so a top level that times the block
 through the model should allow 12 ps more hold margin at that scan input than the model shows.
 The models' clock tree latencies (R14) are 239.6 to 240.0 ps for ``clk_dfe`` and 250.4 ps for
-``clk_in`` at SS in the revisions, and 269.6 and 266.8 ps in the fast grade; the median
-clock-to-output arc at SS is 352 ps in the revisions and 358 ps in the grade.
+``clk_in`` at SS in the revisions, 269.6 and 266.8 ps in the fast grade, and 230.4 and 240.0 ps
+in the dense derivative (R16); the median clock-to-output arc at SS is 352 ps in the revisions,
+358 ps in the grade and 344 ps in the derivative.

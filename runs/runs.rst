@@ -162,6 +162,26 @@ parasitics are estimated from placement.
      - 0
      - 0
      - 20,394 core
+   * - R15
+     - 7d23825
+     - dense derivative: three floorplans judged at placement and global route
+     - 50,946 to 55,125
+     - +38.7 (global route, trial 2), +28.3 (trial 3)
+     - 0
+     - −1.5, −5.3 (FF, before repair)
+     - 0
+     - not judged
+     - 15,089 core
+   * - R16
+     - 7d23825
+     - dense derivative: routed, GDS, whole sign-off
+     - 55,106
+     - +44.2
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 15,089 core, 16,234 die
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -182,6 +202,9 @@ Records:
 * `R12: the fast grade, placed, routed and signed off <r12_fast_routed.rst>`_
 * `R13: release run of 1.1 <r13_release_1_1.rst>`_
 * `R14: release run of 1.1 with corrected timing models <r14_release_1_1.rst>`_
+* `R15: floorplans of the dense derivative, judged at placement and global route <r15_dense_floorplans.rst>`_
+* `R16: the dense derivative, routed and signed off <r16_dense_routed.rst>`_
 
-``final_databases.sha256`` holds the sums of the five final DEFs as signed off (the four
-revisions and the fast grade), written by ``make record-rebuilt``.
+``final_databases.sha256`` holds the sums of the six final DEFs as signed off (the four
+revisions, the fast grade and the dense derivative), written by ``make record-rebuilt`` or, for
+a layout added alone, by ``sha256sum`` of its final DEF.
