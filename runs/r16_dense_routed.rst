@@ -12,6 +12,11 @@ cost 1.8 ps of setup and 1.1 ps of hold.
 .. image:: r16_dense_routed.png
    :width: 400
 
+.. image:: r16_dense_placed.png
+   :width: 400
+
+The routed layout (left) and the placement before the clock tree (right), macros in light green.
+
 Outline and utilization
 -----------------------
 
@@ -214,4 +219,9 @@ Other checks
 Not judged: the DRC deck's markers in the 14 rules that stock blocks also break, and the windows
 that its sampling left out (36 of 180 in this run). Figures through the macros rest on their
 typical-only views and the specification's macro power, so they are estimates. No metal-only
-change A was made from the spares.
+change A was made from the spares. A copy of change A's cones into the derivative's final netlist
+(``scripts/eco_cones.py``, the first step of the ECO script) gives 208 new cells before the
+router's sweep of duplicated logic, among them 42 OA332 and one AO221 over the four lanes,
+against 36 OA332 and no AO221 in the lane sets. The sets were sized on R05's cells after that
+sweep, so a metal-only change A depends on the same sweep and on building the AO221 from spares
+(an AO22 and a NOR2 with an INV, for example).
