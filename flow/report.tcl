@@ -157,7 +157,8 @@ foreach inst [$block getInsts] {
 dict set summary scan_flops $scan_flops
 dict set summary plain_flops $plain_flops
 
-# a chain counts when its scan_out port is driven by a scan flop, through buffers or inverters
+# a chain counts when its scan_out port is driven by a scan flop, through buffers, inverters and
+# the gate that holds scan_out low in functional mode
 set chains 0
 for {set index 0} {$index < $scan_chain_count} {incr index} {
   set net [[$block findBTerm $scan_out_port\[$index\]] getNet]
@@ -175,6 +176,10 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     if {[string match $scan_prefix* [$master getName]]} {
       incr chains
       break
+    }
+    if {[string match $scan_out_gate [$driver getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
     }
     if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
       break
