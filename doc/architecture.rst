@@ -390,8 +390,8 @@ die                        105.300 × 206.280 µm        91.098 × 178.200 µm
 die area                   21,721.3 µm²                16,233.7 µm² (−25.3%)
 =========================  ==========================  ==========================
 
-The die is 16.3 µm² inside the 16,250 µm² goal, so the next row of four (four more rows, to keep
-the lane bands equal) would break it, and a denser core is the only way to a smaller die. The
+The die is 16.3 µm² inside the 16,250 µm² goal. Four more rows, the smallest step that keeps the
+lane bands equal, would give 16,332 µm² and break it. The
 project's outline check (``check_floorplan.tcl``) measures the utilization on the floorplan's own
 DEF against the configuration's 65% ± 1 and the aspect ratio against 2.0, and
 ``make dense-outline-refuses-base`` shows it refusing the base's floorplan given as the
