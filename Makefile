@@ -635,6 +635,34 @@ build/dense/final/terrapin_cfr.gds: FORCE $(FINAL_DIR)/terrapin_cfr.def $(SYNTH_
 dense-%: FORCE
 	$(MAKE) --no-print-directory $(DENSE) $*
 
+# change A in metal only on the derivative's routed database, every new cell made from a spare
+# (run R17): the cones as for eco_a, the router's netlist update, each new cell replaced by the
+# nearest free spare of its function and drive, and the touched nets routed again
+DENSE_ECO_A := build/dense/eco_a
+.PHONY: dense-eco-a dense-eco-a-checks
+dense-eco-a: build/dense/final/terrapin_cfr.def build/rev/eco_a/synth/terrapin_cfr.v
+	@mkdir -p $(DENSE_ECO_A)/eco $(DENSE_ECO_A)/pnr $(DENSE_ECO_A)/final
+	python3 scripts/eco_cones.py build/dense/final/terrapin_cfr.v build/rev/eco_a/synth/terrapin_cfr.v eco/eco_a.plan \
+	  $(DENSE_ECO_A)/eco/target.v $(DENSE_ECO_A)/eco/cones.txt build/dense/pnr/scan_chains.txt \
+	  $(DENSE_ECO_A)/eco/scan_chains.txt
+	ECO_START=build/dense/final/terrapin_cfr.odb ECO_NETLIST=$(DENSE_ECO_A)/eco/target.v PNR_HOOKS=tools/eco_hooks.tcl \
+	  GRADE_SETTINGS=flow/dense_settings.tcl PNR_DIR=$(DENSE_ECO_A)/pnr FINAL_DIR=$(DENSE_ECO_A)/final \
+	  $(PNR) flow/eco_spares.tcl > $(DENSE_ECO_A)/pnr/eco.log 2>&1 \
+	  || { tail -n 40 $(DENSE_ECO_A)/pnr/eco.log; exit 1; }
+	@grep -v '^clk_' $(DENSE_ECO_A)/pnr/eco_route_summary.txt
+
+# The spare flops keep their places in the chains, so the derivative's chain list holds.
+dense-eco-a-checks: dense-eco-a equivalence-eco_a build/dense/scan/cells.v
+	LOOP_RESERVE_PS=0 LOOP_NETLIST=$(DENSE_ECO_A)/final/terrapin_cfr.v LOOP_SPEF=$(DENSE_ECO_A)/pnr/eco_route.spef \
+	  LOOP_SDC=$(HANDOFF_DIR)/dense/terrapin_cfr_func.sdc $(HANDOFF_TIMER) scripts/loop_slack.tcl \
+	  > $(DENSE_ECO_A)/loop_slack.log 2>&1 || { tail -n 5 $(DENSE_ECO_A)/loop_slack.log; exit 1; }
+	@grep -h '^lane' $(DENSE_ECO_A)/loop_slack.log
+	$(SIM) -f tests/scan/scan_shift.f build/dense/scan/cells.v --top scan_shift_tb --timescale 1ns/1ps \
+	  +chains=build/dense/pnr/scan_chains.txt tests/cells/clock_gates.sv $(DENSE_ECO_A)/final/terrapin_cfr.v \
+	  > $(DENSE_ECO_A)/shift.log 2>&1 || { grep -h -A1 '^ERROR' $(DENSE_ECO_A)/shift.log | head -n 20; exit 1; }
+	@grep -h '^scan shift: all' $(DENSE_ECO_A)/shift.log
+	$(call netlist_equivalence,build/rev/eco_a/synth/terrapin_cfr.v,$(DENSE_ECO_A)/final/terrapin_cfr.v,$(DENSE_ECO_A)/eqcheck,build/rev/eco_a/eqcheck/synth/eqcheck/reference.v.boxes)
+
 # CI: the derivative's placement with its spare cells, the floorplan check and its refusal of the
 # base's outline, and the sign-off's early checks
 .PHONY: ci-dense
