@@ -550,9 +550,9 @@ the hold select are the AO32, OA332 and smaller cells of R05, and ``rose`` is a 
 already on the lane gate and in a chain. The farthest spare of a set lies about 3 µm from the
 centre of the forward pass, whose cells lie within about 5 µm of it, so the wires to the spares
 are of the length of R05's own. The loop then needs what change A spent in R05 (up to 184 ps),
-which the derivative's slack into ``e_value`` must cover, and the new ``rose`` may sit on another
-leaf of the lane gate than ``e_value[15]``, within the tree's skew bound. No metal-only change A
-was made on the derivative, so this stays an estimate.
+which the derivative's slack into ``e_value`` must cover. Run R17 made change A this way on the
+routed derivative: 148 cells, 145 of them from the lane sets, no cell of the layout added or
+moved, and the loop keeps at least 131.3 ps.
 
 What the derivative's layout gave
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -567,4 +567,4 @@ violation. The whole sign-off passed with +44.2 ps of setup at SS and +8.2 ps of
 cells, a static drop of 1.52% and idle power of 7.6% of full load. Every path class that crosses
 the die kept or gained slack, and the forward loop keeps at least 205.6 ps into ``e_value`` in
 every lane, against the reserve of 150 ps and the 184 ps that change A spent in the base's worst
-lane.
+lane. Change A made in metal only from the spares (run R17) spent at most 85.7 ps of it.

@@ -271,9 +271,10 @@ names them (``test=NAME``).
      - high
      - Each lane set carries 35 AO32x1 and 2 AO32x2, and the spare check counts cells by function
        and drive. The derivative's slack into ``e_value`` is recorded against change A's spend in
-       each lane. A metal-only change A on the derivative was not made.
+       each lane, and change A was made in metal only from the spares as a trial.
      - ``make dense-own-spares`` (by function and drive); ``make loop-slack-dense``: at least
-       205.6 ps into ``e_value`` in every lane, against 184 ps spent in R05's worst lane (R16).
+       205.6 ps into ``e_value`` in every lane (R16); ``make dense-eco-a``: change A from 148
+       spares, no cell added or moved, the loop at least +131.3 ps, spending at most 85.7 ps (R17).
    * - DR-32
      - Dense derivative: the plan gave no pass rule for hold and no figure of the macros' clock
        advance at FF, and the hold buffers that the base placed in its 10 µm keep-outs must go

@@ -218,10 +218,7 @@ Other checks
 
 Not judged: the DRC deck's markers in the 14 rules that stock blocks also break, and the windows
 that its sampling left out (36 of 180 in this run). Figures through the macros rest on their
-typical-only views and the specification's macro power, so they are estimates. No metal-only
-change A was made from the spares. A copy of change A's cones into the derivative's final netlist
-(``scripts/eco_cones.py``, the first step of the ECO script) gives 208 new cells before the
-router's sweep of duplicated logic, among them 42 OA332 and one AO221 over the four lanes,
-against 36 OA332 and no AO221 in the lane sets. The sets were sized on R05's cells after that
-sweep, so a metal-only change A depends on the same sweep and on building the AO221 from spares
-(an AO22 and a NOR2 with an INV, for example).
+typical-only views and the specification's macro power, so they are estimates. Change A in metal only is the
+trial of run R17. The cone copy of change A (``scripts/eco_cones.py``) gives 208 gates, more OA332
+and one AO221 than the lane sets hold, but the router's netlist update takes only 136 of them
+(with the four flops), because it finds the rest equal to nets of the layout, and those fit.

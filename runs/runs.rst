@@ -182,6 +182,17 @@ parasitics are estimated from placement.
      - 0
      - 0
      - 15,089 core, 16,234 die
+   * - R17
+     - see record
+     - dense derivative: change A in metal only from the spares, a trial (routed, partial
+       sign-off)
+     - 55,106
+     - +36.5 (router's extraction)
+     - 0
+     - +8.1 (FF, router's extraction)
+     - 0
+     - 0
+     - 15,089 core, 16,234 die
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -204,6 +215,7 @@ Records:
 * `R14: release run of 1.1 with corrected timing models <r14_release_1_1.rst>`_
 * `R15: floorplans of the dense derivative, judged at placement and global route <r15_dense_floorplans.rst>`_
 * `R16: the dense derivative, routed and signed off <r16_dense_routed.rst>`_
+* `R17: change A in metal only on the dense derivative, from its spares <r17_dense_eco_a_spares.rst>`_
 
 ``final_databases.sha256`` holds the sums of the six final DEFs as signed off (the four
 revisions, the fast grade and the dense derivative), written by ``make record-rebuilt`` or, for
