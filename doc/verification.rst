@@ -83,6 +83,14 @@ clocks (run R12, and again in the release runs R13 and R14). The workload run of
 testbench as ``+period_ns=0.9042``; no change of the testbench, the model or the run list was
 needed for the grade.
 
+The dense derivative runs the frozen RTL and the released testbench unchanged, and its sign-off
+ran the same runs, coverage and mutant draw with the same survivor, and the bench on the base's
+synthesized netlist and the derivative's final netlist (run R16). Its spare cells add 68 scan
+flops with their data inputs tied, which the equivalence checks leave unpaired and the scan shift
+test shifts through in their chains. The trial of change A made from the spares (run R17) ran the
+bench of change A on its final netlist in the sign-off's ``gatesim`` check, with the patched
+testbench of ``eco_a``.
+
 Hand-off timing models
 ----------------------
 
