@@ -79,13 +79,14 @@ its patched RTL, with the same survivor (runs R05 to R07).
 The fast speed grade runs the frozen RTL and the released testbench unchanged. Its sign-off ran
 the same ten runs, coverage and mutant draw with the same survivor, and its netlist runs on the
 grade's synthesized and final netlists, from the grade's description of the design with its
-clocks (run R12, and again in the release runs R13 and R14). The workload run of the grade's idle-power check passes the period to the
-testbench as ``+period_ns=0.9042``; no change of the testbench, the model or the run list was
-needed for the grade.
+clocks (run R12, and again in the release runs R13, R14, R18 and R19). The workload run of the
+grade's idle-power check passes the period to the testbench as ``+period_ns=0.9042``; no change
+of the testbench, the model or the run list was needed for the grade.
 
 The dense derivative runs the frozen RTL and the released testbench unchanged, and its sign-off
 ran the same runs, coverage and mutant draw with the same survivor, and the bench on the base's
-synthesized netlist and the derivative's final netlist (run R16). Its spare cells add 68 scan
+synthesized netlist and the derivative's final netlist (run R16, and again in the release runs
+R18 and R19). Its spare cells add 68 scan
 flops with their data inputs tied, which the equivalence checks leave unpaired and the scan shift
 test shifts through in their chains. The trial of change A made from the spares (run R17) ran the
 bench of change A on its final netlist in the sign-off's ``gatesim`` check, with the patched

@@ -5,7 +5,7 @@ Commit e59bc5e, the first commit with the dense derivative's recorded sign-off f
 DEF sum, was cloned into an empty folder beside the project's locked limits, with an empty build
 folder, and built and signed off by ``make signoff``, which exited 0 after 15,276 s (4 hours
 15 minutes, beside a CI run for part of it). The release bars (``make release``) were not
-run in this session, so release 1.2 is not declared.
+run in this session; R19 records them.
 
 ``make signoff`` built the base from synthesis to GDS, the three ECO revisions, the fast grade and
 the dense derivative, and the hand-off views of all six, then ran for each the whole sign-off and
@@ -30,5 +30,6 @@ derivative's own refusals (outline, spares, pins) and its outline check's refusa
 outline ran as well. The forward-loop figures of the revisions and the grade equal those of R14,
 and the derivative's those of R16.
 
-Not run: ``make release`` (the sign-off's release bars on the six configurations and the
-comparison of every final DEF with ``runs/final_databases.sha256``), which is what declares 1.2.
+Not run in this session: ``make release`` (the sign-off's release bars on the six
+configurations and the comparison of every final DEF with ``runs/final_databases.sha256``). It
+ran in the next session in the same clone, and passed (R19).

@@ -204,6 +204,17 @@ parasitics are estimated from placement.
      - 0
      - 0
      - 15,089 to 20,394 core
+   * - R19
+     - e59bc5e
+     - release 1.2: the sign-off's release bars on all six configurations, in R18's clone, and
+       every final DEF equal to its recorded sum
+     - 54,224 to 57,459
+     - +44.2
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 15,089 to 20,394 core
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -228,6 +239,7 @@ Records:
 * `R16: the dense derivative, routed and signed off <r16_dense_routed.rst>`_
 * `R17: change A in metal only on the dense derivative, from its spares <r17_dense_eco_a_spares.rst>`_
 * `R18: release run of 1.2, the sign-off from a clean clone <r18_release_1_2_signoff.rst>`_
+* `R19: release run of 1.2, the release bars <r19_release_1_2.rst>`_
 
 ``final_databases.sha256`` holds the sums of the six final DEFs as signed off (the four
 revisions, the fast grade and the dense derivative), written by ``make record-rebuilt`` or, for
