@@ -180,10 +180,93 @@ cd $$(realpath $(3)) && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/eqcheck.o
 grep -h 'Verdict' $(3)/eqcheck/eqcheck.out
 endef
 
+# spare_netlist_equivalence: golden, candidate, spare map, output folder, boxes file
+# The proof runs on the copy that scripts/proof_netlist.py writes, where each spare flop carries
+# the name of the new flop it took, because the golden pairs registers by name.
+# SPARE_PROOF_OPTIONS=--take-out-unused also takes the unused spare flops out of the copy.
+SPARE_PROOF_OPTIONS ?=
+# These job-file comments state the reason for each constraint. They must never contain an
+# apostrophe, because the recipe passes them to the shell in single quotes.
+SPARE_PROOF_SCAN = constants: {scan_en: 0}   \# scan held off: every scan flop takes D, so SI and the chains go unseen
+SPARE_PROOF_UNUSED = \# unused spare flops: proof_netlist.py found each with D on the tie net of its group, SE on the tree \
+of scan_en (buffers and inverters, even count) and QN on SI pins alone, so scan off hides them (proof_netlist.log)
+SPARE_PROOF_USED = \# spare flops that took new flops: renamed to them from the spare map, so that they pair by name
+SPARE_PROOF_GATES = \# clock gates: each named as the golden names the gate of the same registers, since the synthesis \
+of a revision numbers its gates in another order than that of the derivative
+define spare_netlist_equivalence
+rm -rf $(4) && mkdir -p $(4)/eqcheck
+sed -e 's|@nldm@|$(NLDM)|' -e 's|eqcheck/reference.v|eqcheck/golden.v|g' -e '/^hints:/d' \
+  -e 's|^constants: {scan_en: 0}$$|$(SPARE_PROOF_SCAN)|' -e 's|^budget_wall_s: .*|budget_wall_s: 1800|' \
+  tools/eqcheck.yaml > $(4)/eqcheck/job.yaml
+grep -q '^constants: {scan_en: 0} .*scan held off' $(4)/eqcheck/job.yaml || { echo "tools/eqcheck.yaml no longer holds scan_en at 0 alone"; exit 1; }
+printf '%s\n' '$(SPARE_PROOF_UNUSED)' '$(SPARE_PROOF_USED)' '$(SPARE_PROOF_GATES)' >> $(4)/eqcheck/job.yaml
+python3 scripts/proof_netlist.py $(SPARE_PROOF_OPTIONS) --golden $(1) $(2) $(3) $(4)/eqcheck/job.yaml $(4)/proof_netlist.v > $(4)/proof_netlist.log 2>&1 \
+  || { grep -h '^FAIL\|^proof netlist' $(4)/proof_netlist.log | head -n 20; exit 1; }
+cat $(4)/proof_netlist.log
+python3 scripts/drop_output_port.py scan_out $(1) $(4)/eqcheck/golden.v
+python3 scripts/drop_output_port.py scan_out $(4)/proof_netlist.v $(4)/eqcheck/terrapin_cfr.v
+cp $(5) $(4)/eqcheck/golden.v.boxes
+cd $$(realpath $(4)) && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1 \
+  || { grep -h 'Verdict' eqcheck/eqcheck.out; tail -n 5 eqcheck/eqcheck.out; exit 1; }
+grep -h 'Verdict' $(4)/eqcheck/eqcheck.out
+endef
+
+# two refusals of the proof on dense_eco_a
+SPARE_REFUSAL := build/dense/eco_a
+# The inputs are tested, not made prerequisites, to avoid a proof starting a synthesis or a layout.
+SPARE_REFUSAL_INPUTS := build/rev/eco_a/synth/terrapin_cfr.v $(SPARE_REFUSAL)/final/terrapin_cfr.v $(SPARE_REFUSAL)/pnr/eco_spares.txt \
+  build/rev/eco_a/eqcheck/synth/eqcheck/reference.v.boxes
+spare_refusal_proof = $(call spare_netlist_equivalence,build/rev/eco_a/synth/terrapin_cfr.v,$(1),$(SPARE_REFUSAL)/pnr/eco_spares.txt,$(2),build/rev/eco_a/eqcheck/synth/eqcheck/reference.v.boxes)
+
+.PHONY: equivalence-spares-refuses-net-dense_eco_a equivalence-spares-refuses-flop-dense_eco_a
+
+# Each bad input is proved in a make of its own, because a failing line of the proof ends
+# the recipe.
+.PHONY: spare-proof-of-bad-input
+spare-proof-of-bad-input:
+	$(call spare_refusal_proof,$(SPARE_BAD_NETLIST),$(SPARE_BAD_DIR))
+
+equivalence-spares-refuses-net-dense_eco_a:
+	@for input in $(SPARE_REFUSAL_INPUTS); do test -e $$input || { echo "no $$input: make dense-eco-a first"; exit 1; }; done
+	@mkdir -p $(SPARE_REFUSAL)/eqcheck_spares/bad
+	python3 tests/eqcheck/spare_wrong_net.py $(SPARE_REFUSAL)/final/terrapin_cfr.v $(SPARE_REFUSAL)/pnr/eco_spares.txt \
+	  $(SPARE_REFUSAL)/eqcheck_spares/bad/wrong_net.v | tee $(SPARE_REFUSAL)/eqcheck_spares/bad/wrong_net.txt
+	@if $(MAKE) --no-print-directory spare-proof-of-bad-input SPARE_BAD_NETLIST=$(SPARE_REFUSAL)/eqcheck_spares/bad/wrong_net.v \
+	    SPARE_BAD_DIR=$(SPARE_REFUSAL)/eqcheck_spares/wrong_net > $(SPARE_REFUSAL)/eqcheck_spares/bad/wrong_net.log 2>&1; then \
+	  echo "spare proof passed a spare on a wrong net"; exit 1; \
+	fi
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(SPARE_REFUSAL)/eqcheck_spares/wrong_net/eqcheck/eqcheck.out \
+	  || { echo "spare proof refused the wrong net for another reason"; tail -n 5 $(SPARE_REFUSAL)/eqcheck_spares/bad/wrong_net.log; exit 1; }
+	@echo "spare proof refuses a spare on a wrong net: $$(grep -m1 -o 'Verdict: NOT-EQUIVALENT (exit 1)' $(SPARE_REFUSAL)/eqcheck_spares/wrong_net/eqcheck/eqcheck.out)," \
+	  "$$(grep -m1 -o 'difference for PO: [^ ]*' $(SPARE_REFUSAL)/eqcheck_spares/wrong_net/eqcheck/eqcheck.out)"
+
+equivalence-spares-refuses-flop-dense_eco_a:
+	@for input in $(SPARE_REFUSAL_INPUTS); do test -e $$input || { echo "no $$input: make dense-eco-a first"; exit 1; }; done
+	@mkdir -p $(SPARE_REFUSAL)/eqcheck_spares/bad
+	python3 tests/eqcheck/spare_flop_seen.py $(SPARE_REFUSAL)/final/terrapin_cfr.v $(SPARE_REFUSAL)/pnr/eco_spares.txt \
+	  $(SPARE_REFUSAL)/eqcheck_spares/bad/flop_seen.v | tee $(SPARE_REFUSAL)/eqcheck_spares/bad/flop_seen.txt
+	@if $(MAKE) --no-print-directory spare-proof-of-bad-input SPARE_BAD_NETLIST=$(SPARE_REFUSAL)/eqcheck_spares/bad/flop_seen.v \
+	    SPARE_BAD_DIR=$(SPARE_REFUSAL)/eqcheck_spares/flop_seen > $(SPARE_REFUSAL)/eqcheck_spares/bad/flop_seen.log 2>&1; then \
+	  echo "spare proof passed an unused spare flop that a functional pin reads"; exit 1; \
+	fi
+	@flop=$$(cut -d: -f1 $(SPARE_REFUSAL)/eqcheck_spares/bad/flop_seen.txt); \
+	  test ! -e $(SPARE_REFUSAL)/eqcheck_spares/flop_seen/eqcheck/eqcheck.out \
+	  && grep -q "^FAIL $$flop: unused spare flop's QN .* not a scan input" $(SPARE_REFUSAL)/eqcheck_spares/flop_seen/proof_netlist.log \
+	  || { echo "spare proof refused the seen flop for another reason"; tail -n 5 $(SPARE_REFUSAL)/eqcheck_spares/bad/flop_seen.log; exit 1; }; \
+	  echo "spare proof refuses an unused spare flop that a functional pin reads: $$(grep -m1 "^FAIL $$flop:" $(SPARE_REFUSAL)/eqcheck_spares/flop_seen/proof_netlist.log)"
+
 .PHONY: equivalence-eco_a equivalence-eco_b equivalence-eco_ab
 equivalence-eco_a equivalence-eco_b equivalence-eco_ab: equivalence-eco_%: build/rev/eco_%/final/terrapin_cfr.def
 	$(call layout_equivalence,build/rev/eco_$*/synth/terrapin_cfr.v,build/rev/eco_$*/eqcheck/synth,build/rev/eco_$*/src/rtl,build/rev/eco_$*/synth)
 	$(call netlist_equivalence,build/rev/eco_$*/synth/terrapin_cfr.v,build/rev/eco_$*/final/terrapin_cfr.v,build/rev/eco_$*/eqcheck/final,build/rev/eco_$*/eqcheck/synth/eqcheck/reference.v.boxes)
+
+# The derivative's metal-only revisions take the same first step, and their second runs on the
+# proof's copy of the final netlist, with the spares of every change that the revision holds.
+.PHONY: equivalence-dense_eco_a equivalence-dense_eco_b equivalence-dense_eco_ab
+equivalence-dense_eco_a equivalence-dense_eco_b equivalence-dense_eco_ab: equivalence-dense_eco_%: build/dense/eco_%/final/terrapin_cfr.def
+	$(call layout_equivalence,build/rev/eco_$*/synth/terrapin_cfr.v,build/rev/eco_$*/eqcheck/synth,build/rev/eco_$*/src/rtl,build/rev/eco_$*/synth)
+	cat $(DENSE_ECO_MAPS_dense_eco_$*) > build/dense/eco_$*/proof_map.txt
+	$(call spare_netlist_equivalence,build/rev/eco_$*/synth/terrapin_cfr.v,build/dense/eco_$*/final/terrapin_cfr.v,build/dense/eco_$*/proof_map.txt,build/dense/eco_$*/eqcheck,build/rev/eco_$*/eqcheck/synth/eqcheck/reference.v.boxes)
 
 .PHONY: scan-shift-eco_a scan-shift-eco_b scan-shift-eco_ab
 scan-shift-eco_a scan-shift-eco_b scan-shift-eco_ab: scan-shift-eco_%: build/rev/eco_%/final/terrapin_cfr.def $(SCAN_DIR)/cells.v
