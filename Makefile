@@ -262,12 +262,13 @@ signoff-function: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # the same checks of each revision's patched sources
-.PHONY: signoff-function-revisions
-signoff-function-revisions: $(MACRO_VIEWS) rev-sources
-	@status=0; for rev in $(ECO_REVISIONS); do \
-	  signoff run signoff/terrapin_cfr_$$rev.toml --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/function_$$rev || status=1; \
-	done; exit $$status
+.PHONY: signoff-function-revisions $(foreach rev,$(ECO_REVISIONS),signoff-function-$(rev))
+$(foreach rev,$(ECO_REVISIONS),signoff-function-$(rev)): signoff-function-%: $(MACRO_VIEWS) build/rev/%/src/design.json
+	signoff run signoff/terrapin_cfr_$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_$*
+
+signoff-function-revisions:
+	@status=0; for rev in $(ECO_REVISIONS); do $(MAKE) --no-print-directory signoff-function-$$rev || status=1; done; \
+	  exit $$status
 
 EARLY_OUT ?= build/signoff/early
 signoff-early: $(PNR_DIR)/8_detail_place.odb $(MACRO_VIEWS)
@@ -277,7 +278,8 @@ equivalence-all: equivalence equivalence-placed
 
 # every step runs, and the last line counts them
 ci:
-	@bash scripts/ci_steps.sh signoff-function signoff-function-revisions synth ci-flow equivalence-all signoff-early \
+	@bash scripts/ci_steps.sh signoff-function $(foreach rev,$(ECO_REVISIONS),signoff-function-$(rev)) synth ci-flow \
+	  equivalence-all signoff-early \
 	  ci-fast ci-dense views-refuses
 
 # own checks of the targets that the sign-off command does not measure
@@ -411,40 +413,6 @@ own-checks-refuse:
 	@status=0; for refusal in $(OWN_REFUSALS); do $(MAKE) --no-print-directory $$refusal || status=1; done; \
 	  exit $$status
 
-# the whole sign-off of the level from its sources: layout to GDS, views, the sign-off command
-# and the project's own checks, all run even when one fails
-.PHONY: signoff
-signoff: synth layout views $(MACRO_VIEWS) build/fast/design.json
-	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory scan-shift-final || status=1; \
-	  $(MAKE) --no-print-directory handoff-check-base || status=1; \
-	  $(MAKE) --no-print-directory model-check-base || status=1; \
-	  $(MAKE) --no-print-directory model-check-refuses || status=1; \
-	  for rev in $(ECO_REVISIONS); do \
-	    signoff run signoff/terrapin_cfr_$$rev.toml || status=1; \
-	    for target in own-checks-$$rev own-refuse-frozen-$$rev scan-shift-$$rev equivalence-$$rev \
-	      handoff-check-$$rev model-check-$$rev loop-slack-$$rev; do \
-	      $(MAKE) --no-print-directory $$target || status=1; \
-	    done; \
-	  done; \
-	  signoff run signoff/terrapin_cfr_fast.toml || status=1; \
-	  for target in own-checks scan-shift-final equivalence equivalence-final; do \
-	    $(MAKE) --no-print-directory $(FAST) $$target || status=1; \
-	  done; \
-	  for target in handoff-check-fast model-check-fast loop-slack-fast loop-reserve-refuses; do \
-	    $(MAKE) --no-print-directory $$target || status=1; \
-	  done; \
-	  signoff run signoff/terrapin_cfr_dense.toml || status=1; \
-	  for target in own-checks own-checks-refuse scan-shift-final equivalence-final; do \
-	    $(MAKE) --no-print-directory $(DENSE) $$target || status=1; \
-	  done; \
-	  for target in dense-outline-refuses-base handoff-check-dense model-check-dense loop-slack-dense; do \
-	    $(MAKE) --no-print-directory $$target || status=1; \
-	  done; \
-	  exit $$status
-
 # ECO revisions
 # Each revision is the base's frozen sources with its patches from eco/, applied to a copy in
 # build/rev/NAME/src, and a layout made by script from the base's final database.
@@ -573,7 +541,93 @@ $(foreach rev,$(ECO_REVISIONS),own-checks-$(rev)): own-checks-%: build/rev/%/fin
 
 $(foreach rev,$(ECO_REVISIONS),own-refuse-frozen-$(rev)): own-refuse-frozen-%: build/rev/%/final/terrapin_cfr.def
 	$(MAKE) --no-print-directory own-refuse-frozen $(call REVISION_OWN,$*)
+# the derivative's metal-only revisions, made in build/dense/eco_a, eco_b and eco_ab
+DENSE_ECO_REVISIONS := dense_eco_a dense_eco_b dense_eco_ab
+DENSE_ECO_CHANGE_dense_eco_a := eco_a
+DENSE_ECO_CHANGE_dense_eco_b := eco_b
+DENSE_ECO_CHANGE_dense_eco_ab := eco_ab
+DENSE_ECO_START_dense_eco_a := build/dense/final
+DENSE_ECO_START_dense_eco_b := build/dense/final
+DENSE_ECO_START_dense_eco_ab := build/dense/eco_a/final
+DENSE_ECO_PLAN_dense_eco_a := eco/eco_a.plan
+DENSE_ECO_PLAN_dense_eco_b := eco/eco_b.plan
+DENSE_ECO_PLAN_dense_eco_ab := eco/eco_b.plan
+DENSE_ECO_ALIASES_dense_eco_ab := build/dense/eco_a/pnr/eco_spares.txt
+DENSE_ECO_MAPS_dense_eco_a := build/dense/eco_a/pnr/eco_spares.txt
+DENSE_ECO_MAPS_dense_eco_b := build/dense/eco_b/pnr/eco_spares.txt
+DENSE_ECO_MAPS_dense_eco_ab := build/dense/eco_a/pnr/eco_spares.txt build/dense/eco_ab/pnr/eco_spares.txt
+dense_eco_dir = build/dense/$(subst dense_,,$(1))
+
 include handoff.mk
+
+# own checks of the derivative's metal-only revisions: the derivative's, run on the revision's
+# final layout, RTL and testbench, with the frozen macros and grid, and the new flops' leaves
+DENSE_REVISION_OWN = OWN_DIR=build/dense/$(subst dense_,,$(1))/own OWN_LAYOUT=build/dense/$(subst dense_,,$(1))/final/terrapin_cfr \
+  TREE_LAYOUT=build/dense/$(subst dense_,,$(1))/final/terrapin_cfr \
+  OWN_SPEF=LAYOUT_SPEF=build/dense/$(subst dense_,,$(1))/pnr/eco_route.spef PNR_DIR=build/dense/pnr \
+  SCAN_DIR=build/dense/scan GRADE_SETTINGS=flow/dense_settings.tcl FROZEN_START=build/dense/final/terrapin_cfr.def \
+  REV_RTL=build/rev/$(DENSE_ECO_CHANGE_$(1))/src/rtl BENCH_LIST=build/dense/$(subst dense_,,$(1))/own/terrapin_tb.f \
+  WORKLOAD_LIST=build/dense/$(subst dense_,,$(1))/own/workload_netlist.f NEW_FLOP_INPUTS="$(NEW_FLOP_INPUTS_$(1))" \
+  OWN_CHECKS="own-outline own-frozen own-clock-tree own-vt-mix own-idle-power own-reset-x own-spares own-pins own-new-flops" \
+  OWN_VERDICTS="outline frozen clock_tree vt_mix idle_power reset_x_rtl reset_x_netlist spares pins new_flops"
+
+# each new flop with the spare list and cones of its change
+NEW_FLOP_INPUTS_dense_eco_a := build/dense/eco_a/pnr/eco_spares.txt build/dense/eco_a/eco/cones.txt
+NEW_FLOP_INPUTS_dense_eco_b := build/dense/eco_b/pnr/eco_spares.txt build/dense/eco_b/eco/cones.txt
+NEW_FLOP_INPUTS_dense_eco_ab := $(NEW_FLOP_INPUTS_dense_eco_a) build/dense/eco_ab/pnr/eco_spares.txt build/dense/eco_ab/eco/cones.txt
+
+.PHONY: own-new-flops own-refuse-new-flops
+own-new-flops: | $(OWN_DIR)
+	$(call own_check,new_flops,$(OWN_LAYOUT).v,python3 scripts/check_new_flops.py build/dense/final/terrapin_cfr.v \
+	  $(OWN_LAYOUT).v $(NEW_FLOP_INPUTS),^new flops on existing leaf clock nets)
+
+own-refuse-new-flops: | $(OWN_DIR)/refused
+	python3 tests/new_flop_wrong_leaf.py $(OWN_LAYOUT).v $(OWN_DIR)/refused/new_flop_wrong_leaf.v $(NEW_FLOP_INPUTS)
+	$(call own_refuses,new_flops,a new flop on another domain's leaf,python3 scripts/check_new_flops.py \
+	  build/dense/final/terrapin_cfr.v $(OWN_DIR)/refused/new_flop_wrong_leaf.v $(NEW_FLOP_INPUTS),domain)
+
+.PHONY: $(foreach rev,$(DENSE_ECO_REVISIONS),own-checks-$(rev) own-refuse-$(rev) scan-shift-$(rev) views-$(subst _,-,$(rev)))
+$(foreach rev,$(DENSE_ECO_REVISIONS),own-checks-$(rev)): own-checks-%: FORCE
+	$(MAKE) --no-print-directory $(subst _,-,$*)
+	@mkdir -p build/dense/$(subst dense_,,$*)/own
+	sed -e 's,^\(rtl\|model\|tb\)/,build/rev/$(DENSE_ECO_CHANGE_$*)/src/\1/,' tb/terrapin_tb.f \
+	  > build/dense/$(subst dense_,,$*)/own/terrapin_tb.f
+	sed -e 's,^\(model\|tb\)/,build/rev/$(DENSE_ECO_CHANGE_$*)/src/\1/,' tests/power/workload_netlist.f \
+	  > build/dense/$(subst dense_,,$*)/own/workload_netlist.f
+	$(MAKE) --no-print-directory own-checks $(call DENSE_REVISION_OWN,$*)
+
+# the frozen check and the new flops' check, each fed a bad input
+$(foreach rev,$(DENSE_ECO_REVISIONS),own-refuse-$(rev)): own-refuse-%: FORCE
+	$(MAKE) --no-print-directory own-refuse-frozen own-refuse-new-flops $(call DENSE_REVISION_OWN,$*)
+
+# The spare flops keep their places in the chains, so the derivative's chain list holds.
+$(foreach rev,$(DENSE_ECO_REVISIONS),scan-shift-$(rev)): scan-shift-%: build/dense/scan/cells.v
+	$(SIM) -f tests/scan/scan_shift.f build/dense/scan/cells.v --top scan_shift_tb --timescale 1ns/1ps \
+	  +chains=build/dense/pnr/scan_chains.txt tests/cells/clock_gates.sv build/dense/$(subst dense_,,$*)/final/terrapin_cfr.v \
+	  > build/dense/$(subst dense_,,$*)/shift.log 2>&1 \
+	  || { grep -h -A1 '^ERROR' build/dense/$(subst dense_,,$*)/shift.log | head -n 20; exit 1; }
+	@grep -h '^scan shift: all' build/dense/$(subst dense_,,$*)/shift.log
+
+$(foreach rev,$(DENSE_ECO_REVISIONS),$(eval views-$(subst _,-,$(rev)): views-$(rev)))
+
+# figures of a revision's run record: spares taken and left, wire by layer with the picture, and
+# setup at SS and hold at FF through the ten nets that gained the most wire
+.PHONY: $(foreach rev,$(DENSE_ECO_REVISIONS),dense-eco-report-$(rev))
+$(foreach rev,$(DENSE_ECO_REVISIONS),dense-eco-report-$(rev)): dense-eco-report-%: views-%
+	$(eval folder := build/dense/$(subst dense_,,$*))
+	$(MAKE) --no-print-directory $(folder)/wires.txt $(folder)/eco.png
+	python3 scripts/eco_spare_summary.py $(folder)/pnr/eco_spares.txt $(folder)/pnr/eco_spares_left.txt \
+	  | tee $(folder)/spares_summary.txt
+	awk '/^Touched nets with the most wire/ { on = 1; getline; next } on && NF == 4 && $$4 ~ /^[+]/ { print $$1, $$3 }' \
+	  $(folder)/wires.txt > $(folder)/long_nets.txt
+	@test -s $(folder)/long_nets.txt || { echo "no nets gained wire in $(folder)/wires.txt"; exit 1; }
+	for corner in SS FF; do \
+	  NET_CORNER=$$corner NET_LIST=$(folder)/long_nets.txt NET_NETLIST=$(HANDOFF_DIR)/$*/terrapin_cfr.v \
+	    NET_SPEF=$(HANDOFF_DIR)/$*/terrapin_cfr_$$( [ $$corner = SS ] && echo slow || echo fast ).spef \
+	    NET_SDC=$(HANDOFF_DIR)/$*/terrapin_cfr_func.sdc $(HANDOFF_TIMER) scripts/eco_net_slack.tcl \
+	    > $(folder)/net_slack_$$corner.log 2>&1 || { tail -n 5 $(folder)/net_slack_$$corner.log; exit 1; }; \
+	  grep -h '^net \|^FAIL\|nets timed' $(folder)/net_slack_$$corner.log; \
+	done
 
 # fast speed grade
 # The grade is the base's frozen sources built again at 1105.92 MHz into build/fast, with its own
@@ -635,33 +689,52 @@ build/dense/final/terrapin_cfr.gds: FORCE $(FINAL_DIR)/terrapin_cfr.def $(SYNTH_
 dense-%: FORCE
 	$(MAKE) --no-print-directory $(DENSE) $*
 
-# change A in metal only on the derivative's routed database, every new cell made from a spare
-# (run R17): the cones as for eco_a, the router's netlist update, each new cell replaced by the
-# nearest free spare of its function and drive, and the touched nets routed again
-DENSE_ECO_A := build/dense/eco_a
-.PHONY: dense-eco-a dense-eco-a-checks
-dense-eco-a: build/dense/final/terrapin_cfr.def build/rev/eco_a/synth/terrapin_cfr.v
-	@mkdir -p $(DENSE_ECO_A)/eco $(DENSE_ECO_A)/pnr $(DENSE_ECO_A)/final
-	python3 scripts/eco_cones.py build/dense/final/terrapin_cfr.v build/rev/eco_a/synth/terrapin_cfr.v eco/eco_a.plan \
-	  $(DENSE_ECO_A)/eco/target.v $(DENSE_ECO_A)/eco/cones.txt build/dense/pnr/scan_chains.txt \
-	  $(DENSE_ECO_A)/eco/scan_chains.txt
-	ECO_START=build/dense/final/terrapin_cfr.odb ECO_NETLIST=$(DENSE_ECO_A)/eco/target.v PNR_HOOKS=tools/eco_hooks.tcl \
-	  GRADE_SETTINGS=flow/dense_settings.tcl PNR_DIR=$(DENSE_ECO_A)/pnr FINAL_DIR=$(DENSE_ECO_A)/final \
-	  $(PNR) flow/eco_spares.tcl > $(DENSE_ECO_A)/pnr/eco.log 2>&1 \
-	  || { tail -n 40 $(DENSE_ECO_A)/pnr/eco.log; exit 1; }
-	@grep -v '^clk_' $(DENSE_ECO_A)/pnr/eco_route_summary.txt
+# metal-only revisions of the derivative
+# Each is a change of eco/ made on the derivative's routed database from its spares alone: the
+# cones as for the base's revision, the router's netlist update, each new cell made from the
+# nearest free spares, and the touched nets routed again. dense_eco_ab starts from dense_eco_a's
+# database.
 
-# The spare flops keep their places in the chains, so the derivative's chain list holds.
-dense-eco-a-checks: dense-eco-a equivalence-eco_a build/dense/scan/cells.v
-	LOOP_RESERVE_PS=0 LOOP_NETLIST=$(DENSE_ECO_A)/final/terrapin_cfr.v LOOP_SPEF=$(DENSE_ECO_A)/pnr/eco_route.spef \
-	  LOOP_SDC=$(HANDOFF_DIR)/dense/terrapin_cfr_func.sdc $(HANDOFF_TIMER) scripts/loop_slack.tcl \
-	  > $(DENSE_ECO_A)/loop_slack.log 2>&1 || { tail -n 5 $(DENSE_ECO_A)/loop_slack.log; exit 1; }
-	@grep -h '^lane' $(DENSE_ECO_A)/loop_slack.log
-	$(SIM) -f tests/scan/scan_shift.f build/dense/scan/cells.v --top scan_shift_tb --timescale 1ns/1ps \
-	  +chains=build/dense/pnr/scan_chains.txt tests/cells/clock_gates.sv $(DENSE_ECO_A)/final/terrapin_cfr.v \
-	  > $(DENSE_ECO_A)/shift.log 2>&1 || { grep -h -A1 '^ERROR' $(DENSE_ECO_A)/shift.log | head -n 20; exit 1; }
-	@grep -h '^scan shift: all' $(DENSE_ECO_A)/shift.log
-	$(call netlist_equivalence,build/rev/eco_a/synth/terrapin_cfr.v,$(DENSE_ECO_A)/final/terrapin_cfr.v,$(DENSE_ECO_A)/eqcheck,build/rev/eco_a/eqcheck/synth/eqcheck/reference.v.boxes)
+define dense_eco_rules
+$(call dense_eco_dir,$(1))/eco/target.v: scripts/eco_cones.py $(DENSE_ECO_PLAN_$(1)) \
+    build/rev/$(DENSE_ECO_CHANGE_$(1))/synth/terrapin_cfr.v $(DENSE_ECO_START_$(1))/terrapin_cfr.def
+	@mkdir -p $$(@D)
+	python3 scripts/eco_cones.py --whole-cones $(DENSE_ECO_START_$(1))/terrapin_cfr.v build/rev/$(DENSE_ECO_CHANGE_$(1))/synth/terrapin_cfr.v \
+	  $(DENSE_ECO_PLAN_$(1)) $$@ $$(@D)/cones.txt build/dense/pnr/scan_chains.txt $$(@D)/scan_chains.txt \
+	  $(DENSE_ECO_ALIASES_$(1))
+
+$(call dense_eco_dir,$(1))/eco.sha256: $(call dense_eco_dir,$(1))/eco/target.v FORCE
+	@sha256sum $$< flow/eco_spares.tcl flow/corners.tcl tools/eco_hooks.tcl tools/pnr_hooks.tcl flow/settings.tcl \
+	  flow/common.tcl $(MARGINS) flow/dense_settings.tcl $(SDC) $(DENSE_ECO_START_$(1))/terrapin_cfr.odb > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call dense_eco_dir,$(1))/final/terrapin_cfr.def: $(call dense_eco_dir,$(1))/eco.sha256
+	@mkdir -p $(call dense_eco_dir,$(1))/pnr $(call dense_eco_dir,$(1))/final
+	@echo "eco $(1)"
+	ECO_START=$(DENSE_ECO_START_$(1))/terrapin_cfr.odb ECO_NETLIST=$(call dense_eco_dir,$(1))/eco/target.v \
+	  PNR_HOOKS=tools/eco_hooks.tcl GRADE_SETTINGS=flow/dense_settings.tcl \
+	  PNR_DIR=$(call dense_eco_dir,$(1))/pnr FINAL_DIR=$(call dense_eco_dir,$(1))/final \
+	  $(PNR) flow/eco_spares.tcl > $(call dense_eco_dir,$(1))/pnr/eco.log 2>&1 \
+	  || { grep '^eco:' $(call dense_eco_dir,$(1))/pnr/eco.log; tail -n 20 $(call dense_eco_dir,$(1))/pnr/eco.log; \
+	       echo "eco $(1) failed, see $(call dense_eco_dir,$(1))/pnr/eco.log"; exit 1; }
+	@grep -v '^clk_' $(call dense_eco_dir,$(1))/pnr/eco_route_summary.txt
+
+$(call dense_eco_dir,$(1))/final/terrapin_cfr.gds: $(call dense_eco_dir,$(1))/final/terrapin_cfr.def scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def $$< --platform $(FLOW_HOME)/platforms/asap7 --top terrapin_cfr \
+	  --empty 'fake(regfile|ram7)_.*' --out $$@ > $(call dense_eco_dir,$(1))/pnr/gds.log 2>&1 \
+	  || { tail -n 20 $(call dense_eco_dir,$(1))/pnr/gds.log; exit 1; }
+
+$(call dense_eco_dir,$(1))/wires.txt: $(call dense_eco_dir,$(1))/final/terrapin_cfr.def scripts/eco_wires.py
+	python3 scripts/eco_wires.py $(DENSE_ECO_START_$(1))/terrapin_cfr.def $$< $$@
+	@cat $$@
+
+$(call dense_eco_dir,$(1))/eco.png: $(call dense_eco_dir,$(1))/final/terrapin_cfr.def scripts/eco_wires.py
+	python3 scripts/eco_wires.py $(DENSE_ECO_START_$(1))/terrapin_cfr.def $$< $(call dense_eco_dir,$(1))/wires.txt $$@
+
+.PHONY: $(subst _,-,$(1))
+$(subst _,-,$(1)): $(call dense_eco_dir,$(1))/final/terrapin_cfr.gds $(call dense_eco_dir,$(1))/eco.png
+endef
+$(foreach rev,$(DENSE_ECO_REVISIONS),$(eval $(call dense_eco_rules,$(rev))))
 
 # CI: the derivative's placement with its spare cells, the floorplan check and its refusal of the
 # base's outline, and the sign-off's early checks
@@ -675,8 +748,8 @@ endif
 # The fast grade must keep change A's reserve of 150 ps on every path into the loop register.
 LOOP_RESERVE_fast := LOOP_RESERVE_PS=150
 LOOP_RESERVE_dense := LOOP_RESERVE_PS=150
-.PHONY: $(foreach rev,base $(ECO_REVISIONS) fast dense,loop-slack-$(rev)) loop-reserve-refuses
-$(foreach rev,base $(ECO_REVISIONS) fast dense,loop-slack-$(rev)): loop-slack-%: views-%
+.PHONY: $(foreach rev,base $(ECO_REVISIONS) fast dense $(DENSE_ECO_REVISIONS),loop-slack-$(rev)) loop-reserve-refuses
+$(foreach rev,base $(ECO_REVISIONS) fast dense $(DENSE_ECO_REVISIONS),loop-slack-$(rev)): loop-slack-%: views-%
 	$(LOOP_RESERVE_$*) LOOP_NETLIST=$(HANDOFF_DIR)/$*/terrapin_cfr.v LOOP_SPEF=$(HANDOFF_DIR)/$*/terrapin_cfr_slow.spef \
 	  LOOP_SDC=$(HANDOFF_DIR)/$*/terrapin_cfr_func.sdc $(HANDOFF_TIMER) scripts/loop_slack.tcl \
 	  > $(HANDOFF_DIR)/$*/loop_slack.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/$*/loop_slack.log; exit 1; }
@@ -716,12 +789,5 @@ check-rebuilt:
 record-rebuilt:
 	sha256sum $(FINAL_DEFS) > $(REBUILT_SUMS)
 
-# the sign-off's release bars on every configuration, after make signoff
-release:
-	@status=0; \
-	  for config in $(SIGNOFF_CONFIG) $(foreach rev,$(ECO_REVISIONS),signoff/terrapin_cfr_$(rev).toml) \
-	    signoff/terrapin_cfr_fast.toml signoff/terrapin_cfr_dense.toml; do \
-	    signoff run $$config --release --out build/signoff/release_$$(basename $$config .toml) || status=1; \
-	  done; \
-	  $(MAKE) --no-print-directory check-rebuilt || status=1; \
-	  exit $$status
+# sign-off, release and CI, with independent parts side by side
+include signoff.mk

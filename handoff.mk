@@ -42,6 +42,17 @@ HANDOFF_SDC_STEM_dense := constraints/terrapin_cfr_
 HANDOFF_GRADE_dense := GRADE_SETTINGS=flow/dense_settings.tcl
 HANDOFF_GRADE_FILES_dense := flow/dense_settings.tcl
 
+# the derivative's metal-only revisions, in build/dense/eco_a, eco_b and eco_ab
+DENSE_ECO_VIEWS := dense_eco_a dense_eco_b dense_eco_ab
+HANDOFF_REVISIONS += $(DENSE_ECO_VIEWS)
+$(foreach rev,$(DENSE_ECO_VIEWS),$(eval HANDOFF_FINAL_$(rev) := build/dense/$(subst dense_,,$(rev))/final))
+$(foreach rev,$(DENSE_ECO_VIEWS),$(eval HANDOFF_ROUTE_SPEF_$(rev) := build/dense/$(subst dense_,,$(rev))/pnr/eco_route.spef))
+$(foreach rev,$(DENSE_ECO_VIEWS),$(eval HANDOFF_SIGNOFF_$(rev) := build/signoff/terrapin_cfr_$(rev)))
+$(foreach rev,$(DENSE_ECO_VIEWS),$(eval HANDOFF_TOLERANCE_PS_$(rev) := $(HANDOFF_TOLERANCE_PS)))
+$(foreach rev,$(DENSE_ECO_VIEWS),$(eval HANDOFF_SDC_STEM_$(rev) := constraints/terrapin_cfr_))
+$(foreach rev,$(DENSE_ECO_VIEWS),$(eval HANDOFF_GRADE_$(rev) := GRADE_SETTINGS=flow/dense_settings.tcl))
+$(foreach rev,$(DENSE_ECO_VIEWS),$(eval HANDOFF_GRADE_FILES_$(rev) := flow/dense_settings.tcl))
+
 define handoff_rules
 $(HANDOFF_DIR)/$(1)/logs $(HANDOFF_DIR)/$(1)/check:
 	mkdir -p $$@

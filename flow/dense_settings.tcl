@@ -46,3 +46,8 @@ set spare_mix {
   INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R
   OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 }
+
+# metal-only changes
+# A new gate takes a spare of its own kind within a tile's height or so, and is otherwise made
+# as a small cone of the mix's functions from the spares beside it.
+set spare_reach 15

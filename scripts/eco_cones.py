@@ -72,7 +72,7 @@ class Signatures:
             cell, pin = self.netlist.driver[current]
             master, connections = self.netlist.cells[cell]
             if is_register(master):
-                stored = self.leaf("register:" + register_key(cell))
+                stored = self.leaf("register:" + self.netlist.keys[cell])
                 self.values[current] = stored if pin == "Q" else stored ^ self.mask
             elif master.startswith("TIEHI"):
                 self.values[current] = self.mask
@@ -108,7 +108,7 @@ def is_register(master):
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, aliases=None):
         self.text = open(path).read()
         self.cells = {}
         self.driver = {}
@@ -124,9 +124,11 @@ class Netlist:
                 if pin in OUTPUT_PINS and net:
                     self.driver[net] = (name, pin)
         self.registers = {}
+        self.keys = {}
         for name, (master, _) in self.cells.items():
             if is_register(master):
-                self.registers[register_key(name)] = name
+                self.keys[name] = register_key(aliases.get(name, name) if aliases else name)
+                self.registers[self.keys[name]] = name
         self.ports = set(re.findall(r"^\s*(?:input|output)\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", self.text, re.M))
         self.assigns = re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", self.text, re.M)
 
@@ -151,8 +153,25 @@ def clock_root(netlist, cell):
 
 
 def main():
+    # With --whole-cones no net of the base is taken by its random-state signature, and the cones
+    # are copied whole down to registers and ports, for a netlist update that proves by itself
+    # which copied nets equal nets of the layout. A signature can miss a case as rare as two
+    # 16-bit words being equal.
+    whole_cones = "--whole-cones" in sys.argv
+    if whole_cones:
+        sys.argv.remove("--whole-cones")
     base_path, synth_path, plan_path, out_path, report_path, chains_in, chains_out = sys.argv[1:8]
-    base = Netlist(base_path)
+
+    # A spare flop that an earlier change in metal only took keeps its spare's name in the base
+    # and answers to the name of the register that it became (the first two columns of that
+    # change's spare list).
+    aliases = {}
+    if len(sys.argv) > 8:
+        for line in open(sys.argv[8]):
+            words = line.split()
+            if len(words) >= 2:
+                aliases[words[1]] = words[0].replace("\\[", "[").replace("\\]", "]")
+    base = Netlist(base_path, aliases)
     synth = Netlist(synth_path)
 
     prefix = os.path.splitext(os.path.basename(plan_path))[0]
@@ -241,7 +260,7 @@ def main():
             net_map[net] = mapped
             return mapped
         value = synth_values.value(net)
-        if value in by_value:
+        if value in by_value and not whole_cones:
             net_map[net] = by_value[value]
             reused[net] = by_value[value]
             return by_value[value]

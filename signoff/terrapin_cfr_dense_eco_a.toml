@@ -2,9 +2,8 @@ include = ["signoff/terrapin_cfr_dense.limits.toml", "signoff/power_dense.toml",
 name = "terrapin_cfr_dense_eco_a"
 design = "build/rev/eco_a/src/design.json"
 
-# Change A made in metal only on the dense derivative's routed database, every new cell taken
-# from a spare (make dense-eco-a). It is a trial of the spares, judged with --only: the frozen
-# base layers, the equivalence with change A's netlist and RTL, and the bench on the netlist.
+# change A made in metal only on the dense derivative's routed database, every new cell taken
+# from its spares (make dense-eco-a)
 [files]
 synth = "build/rev/eco_a/synth/terrapin_cfr.v"
 def = "build/dense/eco_a/final/terrapin_cfr.def"
@@ -13,4 +12,15 @@ gds = "build/dense/eco_a/final/terrapin_cfr.gds"
 [frozen]
 start = "build/dense/final/terrapin_cfr.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-reason = "a change in metal only: every cell of the derivative, fill included, keeps its kind and place, and change A's cells are spares rewired"
+reason = "a change in metal only: every cell of the derivative, fill and taps included, keeps its kind and place, and the change's cells are spares rewired"
+
+# ECO limits of the specification
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized"
+max = 250
+
+[[goal]]
+figure = "eco_moved_share"
+value = "cells_moved / placed_cells"
+max = 0.02
