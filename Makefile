@@ -505,8 +505,9 @@ own-refuse-frozen: | $(OWN_DIR)/refused
 
 # own checks of the dense derivative beside the base's: its spare cells, and its pins' layers
 # and shapes, which the sign-off's frozen pin order leaves out
-SPARE_CHECK = python3 scripts/check_spares.py $(1) build/final/terrapin_cfr.def build/rev/eco_a/final/terrapin_cfr.def \
-  $(PNR_DIR)/scan_chains.txt
+SPARE_TAKEN ?=
+SPARE_CHECK = python3 scripts/check_spares.py $(foreach list,$(SPARE_TAKEN),--taken $(list)) $(1) build/final/terrapin_cfr.def \
+  build/rev/eco_a/final/terrapin_cfr.def $(PNR_DIR)/scan_chains.txt
 
 .PHONY: own-spares own-pins own-refuse-spares own-refuse-pins
 own-spares: | $(OWN_DIR)
@@ -568,6 +569,7 @@ DENSE_REVISION_OWN = OWN_DIR=build/dense/$(subst dense_,,$(1))/own OWN_LAYOUT=bu
   SCAN_DIR=build/dense/scan GRADE_SETTINGS=flow/dense_settings.tcl FROZEN_START=build/dense/final/terrapin_cfr.def \
   REV_RTL=build/rev/$(DENSE_ECO_CHANGE_$(1))/src/rtl BENCH_LIST=build/dense/$(subst dense_,,$(1))/own/terrapin_tb.f \
   WORKLOAD_LIST=build/dense/$(subst dense_,,$(1))/own/workload_netlist.f NEW_FLOP_INPUTS="$(NEW_FLOP_INPUTS_$(1))" \
+  SPARE_TAKEN="$(DENSE_ECO_MAPS_$(1))" \
   OWN_CHECKS="own-outline own-frozen own-clock-tree own-vt-mix own-idle-power own-reset-x own-spares own-pins own-new-flops" \
   OWN_VERDICTS="outline frozen clock_tree vt_mix idle_power reset_x_rtl reset_x_netlist spares pins new_flops"
 

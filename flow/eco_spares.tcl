@@ -244,13 +244,17 @@ proc expand_cone {inst} {
   return $parts
 }
 
-proc nearest_free {kind x y} {
+proc nearest_free {kind x y {anchor ""}} {
   global free
   set best ""
   if {[dict exists $free $kind]} {
     foreach spare [dict get $free $kind] {
       lassign [centre $spare] spare_x spare_y
       set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$anchor ne ""} {
+        lassign $anchor anchor_x anchor_y
+        set distance [expr {$distance + 3 * (abs($spare_x - $anchor_x) + abs($spare_y - $anchor_y))}]
+      }
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $spare]
       }
@@ -265,20 +269,57 @@ proc take_spare {spare} {
   dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $spare]
 }
 
+proc gate_of_leaf {inst} {
+  set leaf [[ord::get_db_block] findNet [dict get $::netlist_clocks [$inst getName]]]
+  if {$leaf ne "NULL"} {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return ""
+}
+
 # new cells
-# Flops go first, so that the nearest spare flops go to them, then the gates in name order.
-set queue {}
+# Flops go first, so that the nearest spare flops go to them, and among them those on a clock
+# gate's own leaf, which has no buffer near its flops and so the least room for skew. The gates
+# follow in name order.
+set gated {}
+set flops {}
 set gates {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_places [$inst getName]]} {
     continue
   }
-  if {[$inst findITerm CLK] ne "NULL"} {
-    lappend queue $inst
-  } else {
+  if {[$inst findITerm CLK] eq "NULL"} {
     lappend gates [list [$inst getName] $inst]
+  } elseif {[gate_of_leaf $inst] ne ""} {
+    lappend gated $inst
+  } else {
+    lappend flops $inst
   }
 }
+# Two flops on neighbouring gates may want the same spare, so the one that loses most by taking
+# its second choice goes first.
+set ranked {}
+foreach inst $gated {
+  lassign [centre $inst] x y
+  set gate [centre [gate_of_leaf $inst]]
+  set costs {}
+  foreach spare [dict get $free [sized [[$inst getMaster] getName]]] {
+    lassign [centre $spare] spare_x spare_y
+    lappend costs [expr {abs($spare_x - $x) + abs($spare_y - $y) + 3 * (abs($spare_x - [lindex $gate 0])
+      + abs($spare_y - [lindex $gate 1]))}]
+  }
+  set costs [lsort -integer $costs]
+  lappend ranked [list [expr {[lindex $costs 1] - [lindex $costs 0]}] $inst]
+}
+set gated {}
+foreach entry [lsort -integer -decreasing -index 0 $ranked] {
+  lappend gated [lindex $entry 1]
+}
+set queue [concat $gated $flops]
 foreach entry [lsort -index 0 $gates] {
   lappend queue [lindex $entry 1]
 }
@@ -291,8 +332,16 @@ while {[llength $queue]} {
   set master_name [[$inst getMaster] getName]
   set kind [sized $master_name]
   lassign [centre $inst] x y
-  set best [nearest_free $kind $x $y]
   set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+
+  # A clock gate that drives its flops directly has no buffer near them, so a spare flop for its
+  # leaf is taken near the gate, weighted three to one against the new flop's connections, to
+  # keep the skew.
+  set anchor ""
+  if {$flop && [gate_of_leaf $inst] ne ""} {
+    set anchor [centre [gate_of_leaf $inst]]
+  }
+  set best [nearest_free $kind $x $y $anchor]
   if {!$flop && ![string match *_cone_* [$inst getName]] && ($best eq "" || [lindex $best 0] > $reach)
       && [dict exists $cones [function_of $master_name]]} {
     set queue [concat [expand_cone $inst] $queue]
@@ -304,9 +353,10 @@ while {[llength $queue]} {
     continue
   }
   set spare [lindex $best 1]
+  lassign [centre $spare] spare_x spare_y
   take_spare $spare
   set record [list [$inst getName] [$spare getName] $master_name [[$spare getMaster] getName] \
-    [spare_place [$spare getName]] [format %.1f [expr {double([lindex $best 0]) / $micron}]]]
+    [spare_place [$spare getName]] [format %.1f [expr {double(abs($spare_x - $x) + abs($spare_y - $y)) / $micron}]]]
 
   if {$flop} {
     # The spare flop keeps its place in its scan chain. The new flop's functional loads move to
@@ -421,7 +471,9 @@ proc in_service {net_name} {
 proc connect_supplies {inst} {
   foreach pin [dict get $::start_supplies [$inst getName]] {
     lassign $pin pin_name net_name
-    [$inst findITerm $pin_name] connect [[ord::get_db_block] findNet $net_name]
+    set iterm [$inst findITerm $pin_name]
+    $iterm connect [[ord::get_db_block] findNet $net_name]
+    $iterm setSpecial
   }
 }
 

@@ -275,9 +275,11 @@ def change_by_lane(base, revision):
     return used
 
 
-def check_connections(layout, library, spares, chains):
+def check_connections(layout, library, spares, chains, taken):
     flops = []
     for name, master in sorted(spares.items()):
+        if name in taken:
+            continue
         if name.endswith("_tie"):
             if kind(master) != "TIELO":
                 fail(f"{name} is a {master}, not a TIELO")
@@ -337,9 +339,15 @@ def path_clocks(layout, library, prefix):
 
 def main():
     arguments = sys.argv[1:]
+    # a metal-only revision names the spares that its changes took, which are wired and not tied
+    taken_lists = []
+    while "--taken" in arguments:
+        at = arguments.index("--taken")
+        taken_lists += arguments[at + 1:at + 2]
+        del arguments[at:at + 2]
     if len(arguments) not in (4, 5):
-        print("usage: check_spares.py DERIVATIVE_FINAL.def BASE_FINAL.def ECO_A_FINAL.def "
-              "SCAN_CHAINS.txt [DERIVATIVE_FINAL.v]")
+        print("usage: check_spares.py [--taken SPARE_LIST]... DERIVATIVE_FINAL.def BASE_FINAL.def "
+              "ECO_A_FINAL.def SCAN_CHAINS.txt [DERIVATIVE_FINAL.v]")
         print("spare check: not run")
         return 1
 
@@ -356,6 +364,13 @@ def main():
                   if name.startswith("spare_")}
         if not spares:
             raise InputError(f"{arguments[0]} has no spare cells")
+        taken = set()
+        for path in taken_lists:
+            for number, line in enumerate(open(path), 1):
+                fields = line.split()
+                if len(fields) < 4 or fields[1] not in spares:
+                    raise InputError(f"{path}:{number}: not a spare of {arguments[0]}")
+                taken.add(fields[1])
         for name, (master, location) in derivative.components.items():
             if name.startswith("spare_") and location is None:
                 raise InputError(f"{name} is not placed")
@@ -382,7 +397,7 @@ def main():
 
     # connections
     try:
-        clock_rows = check_connections(derivative, library, spares, chains)
+        clock_rows = check_connections(derivative, library, spares, chains, taken)
     except InputError as error:
         fail(str(error))
         clock_rows = []
@@ -474,7 +489,8 @@ def main():
     print()
     lane_total = sum(1 for cells in lane_sets.values() for name in cells if not name.endswith("_tie"))
     summary = (f"{lane_total} lane spares, {sum(mix_cells.values())} in the mix, "
-               f"{len(clock_rows)} flops, radius {RADIUS_UM:.0f} um")
+               f"{len(clock_rows)} unused flops, radius {RADIUS_UM:.0f} um"
+               + (f", {len(taken)} taken by the changes" if taken else ""))
     if faults:
         print(f"spare check: failed, {len(faults)} fault{'s' if len(faults) > 1 else ''}, {summary}")
         return 1
