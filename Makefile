@@ -262,9 +262,9 @@ signoff-function: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # the same checks of each revision's patched sources
-.PHONY: signoff-function-revisions $(foreach rev,$(ECO_REVISIONS),signoff-function-$(rev))
-$(foreach rev,$(ECO_REVISIONS),signoff-function-$(rev)): signoff-function-%: $(MACRO_VIEWS) build/rev/%/src/design.json
-	signoff run signoff/terrapin_cfr_$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_$*
+.PHONY: signoff-function-revisions
+signoff-function-eco_%: $(MACRO_VIEWS) build/rev/eco_%/src/design.json
+	signoff run signoff/terrapin_cfr_eco_$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco_$*
 
 signoff-function-revisions:
 	@status=0; for rev in $(ECO_REVISIONS); do $(MAKE) --no-print-directory signoff-function-$$rev || status=1; done; \
