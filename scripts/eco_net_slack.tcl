@@ -10,9 +10,8 @@ foreach file [list $::env(NET_LIST) $::env(NET_NETLIST) $::env(NET_SPEF) $::env(
 
 foreach vt {RVT LVT SLVT} {
   foreach group {AO OA SIMPLE INVBUF SEQ} {
-    foreach file [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] {
-      read_liberty $file
-    }
+    # the kit holds a later FF release of some groups beside the one that the flow reads
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28} {
@@ -44,8 +43,7 @@ foreach line [split [read $channel] \n] {
   }
   puts [format "net %-44s %8.1f um  %s slack %7.1f ps  from %s to %s" $net $wire \
     [expr {$side eq "max" ? "setup" : "hold"}] [get_property $path slack] \
-    [get_full_name [get_property [get_property $path startpoint] instance]] \
-    [get_full_name [get_property [get_property $path endpoint] instance]]]
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   incr count
 }
 close $channel
