@@ -226,8 +226,8 @@ B       ``shaper`` brings out its ceiling compare;             16     ``clipped`
 The flag of change B is set from the lane's datapath, which the lane gate stops while the lane is
 muted, and cleared by a status read, which the ungated branch answers in every lane state. It
 therefore sits on the ungated branch, beside ``overrun``, so that a read while draining or muted
-clears it, and its set term includes the lane gate's enable, so that a compare frozen behind the
-stopped datapath clock cannot set it again while muted. Each new flop takes the clock net of the
+clears it, and its set term requires the lane to be unmuted (``~muted``), so that a compare
+frozen behind the stopped datapath clock cannot set it again while muted. Each new flop takes the clock net of the
 named register beside it and enters that register's scan chain right ahead of it, so the two
 changes touch different chain links and either can be applied with or without the other.
 
@@ -568,3 +568,158 @@ cells, a static drop of 1.52% and idle power of 7.6% of full load. Every path cl
 the die kept or gained slack, and the forward loop keeps at least 205.6 ps into ``e_value`` in
 every lane, against the reserve of 150 ps and the 184 ps that change A spent in the base's worst
 lane. Change A made in metal only from the spares (run R17) spent at most 85.7 ps of it.
+
+Metal-only revisions of the dense derivative
+--------------------------------------------
+
+The derivative carries both changes as revisions made in metal only on its routed database (run
+R16): ``dense_eco_a`` with change A, ``dense_eco_b`` with change B, and ``dense_eco_ab``, which
+makes change B on ``dense_eco_a``'s database. The RTL stays frozen, and each revision takes the
+patched sources and the synthesis of the base's revision of the same change. No cell of the
+derivative is added, moved, resized or removed, fill and taps included. Every new cell is made
+from spares that are already placed and tied, so a revision changes the metal and via layers
+alone, and the base layers of the derivative can be reused as they are. The revisions build with
+``make dense-eco-a``, ``dense-eco-b`` and ``dense-eco-ab`` into ``build/dense/eco_a``, ``eco_b``
+and ``eco_ab``.
+
+Stage
+^^^^^
+
+One scripted stage, ``flow/eco_spares.tcl``, makes each revision:
+
+#. The fan-in cones of the changed and new registers are copied whole from the change's
+   synthesized netlist into the start's final netlist, down to registers and ports. The router's
+   netlist update then proves which copied nets equal nets of the layout, keeps those, and places
+   each cell that it still needs next to its connections without legalizing it. The base's
+   revisions let the copy stop at any net of the layout with the same response to random register
+   states. In the derivative that took, in lane 3, a net that differs from the wanted one only in
+   rare states, which the sign-off's equivalence check found, so the derivative's revisions leave
+   the choice to the netlist update's proof.
+#. Each new flop takes the nearest free spare flop. The spare keeps its place in its scan chain,
+   the new flop's loads move to the spare's output, and its data and clock pins join the new
+   flop's nets. The clock pin joins the leaf that the changed netlist gives the new flop, which is
+   the leaf of the register beside it, because the netlist update may otherwise hang it on any net
+   of the same clock, a clock tap included.
+#. Each new gate takes the nearest free spare of its function and drive. Where none stands within
+   15 µm, it is made as a small cone of the functions of the general mix (INV, BUF, NAND2, NOR2,
+   AOI21, OAI21, AO22 and AOI22), each cell of the cone from the nearest free spare of its kind.
+   The cones are fixed in the stage, from one cell (an AO32 whose A2 and A3 share a net is an
+   AO22) to nine (an OA332).
+#. A spare is free while every input is on its group's tie net, and a spare flop while its data
+   input is, so a spare that an earlier change took is never taken again.
+#. Every flop of the start takes its scan input from its start net again, and the hold buffers
+   that the netlist update swept off those links come back in place with their supply pins, so
+   the derivative's nine chains and their order hold. A cell that the change takes out of use
+   stays in its place with its inputs on the nearest spare tie net and its output open.
+#. A spare flop whose clock pin moved to a later leaf is timed on its scan input with the
+   placement's wire estimate. A link under the flow's hold margin of 10 ps takes the nearest free
+   buffer between the chain and the flop.
+#. The router's incremental session routes the nets whose pins changed and nothing else. The
+   stage then compares every cell's kind, place and orientation with the start and writes the
+   spares taken, the cells swept and what stays free.
+
+Where the spares lack a cell that a change needs, the stage stops before it writes anything,
+names each kind that it lacks and where, and never adds a cell.
+
+Change A
+^^^^^^^^
+
+The netlist update keeps 144 gates and the four ``rose`` flops, 148 cells. Each gate has a spare
+of its own function and drive in its lane's set (AO32, OA332, OA331, OA222, OA22, OA211, AOI211,
+AO22, NOR2 and INV), and three stand nearer in the mix (an INV and a NOR2 in tile 10,3, an AO22 in
+tile 5,4). The spares stand a median of 3.6 µm and at most 8.9 µm from where the netlist update
+put the cell, so the wires are of the length of the base's own change. Each ``rose`` is one of its
+lane set's spare flops, already on the lane's datapath gate. Its clock pin moves to the leaf of
+``e_value[15]`` (lane 3's was on that leaf already), and it stays in its chain.
+
+=========  ======  ======  ======  ======  ===
+Taken      Lane 0  Lane 1  Lane 2  Lane 3  Mix
+=========  ======  ======  ======  ======  ===
+AO32x1     23      22      22      21
+OA332x1    4       5       5       5
+others     9       8       11      10      3
+=========  ======  ======  ======  ======  ===
+
+Each lane set keeps at least 12 AO32x1, 4 OA332x1 and one scan flop, and the mix keeps 59 or 60
+of each kind.
+
+Change B
+^^^^^^^^
+
+The netlist update keeps 34 gates and the 16 flops. It sweeps the four gates that held
+``m_iq_tdata[3]`` at 0 during a reply, and nine hold buffers of the scan links whose loads the
+copied chain had moved. The hold buffers come back as in the derivative, and the four gates stay
+in place with their inputs tied. Of the gates, 13 are inverters that take a mix INV, four are
+OA332 cells of the output stages that take an OA332 of the nearest lane set, and 17 (AND2, AND4,
+AND5, OR2, AO21, AO32, OAI22 and the like) are made as cones of 41 cells, two of them from lane 3's set and the rest from the mix. The mix holds one
+spare of each kind a tile, so the cells of one cone spread over neighbouring tiles, a median of
+10.4 µm and at most 26.9 µm from their place.
+
+Drawn from the mix alone, the reply select of lane 3's output stage (``m_iq_tdata[3]``, from the
+countdown through the select of ``clipped_word``) became a cone of nine mix cells over four
+tiles and missed setup at SS by 23 ps. A cone that put the shared inputs last missed by 87 ps,
+because its inverters came from farther tiles. The output stages' OA332 cells therefore take the
+LVT OA332 spares of the nearest lane set, which change A leaves four of in every lane, and the
+path keeps the derivative's slack.
+
+The 16 flops come from 16 tiles, one flop a tile (tiles are named by row, then column). The
+flops on a clock gate's own leaf, the reply words', take their spares first and near the gate,
+since that leaf has no buffer near its flops and so the least room for skew:
+
+==========================  ==========  ========  =======================================
+Flop                        Tiles       Wire      Leaf it joins (register beside it)
+==========================  ==========  ========  =======================================
+``u_laneN.u_out_stage``     1,2 2,2     0.2 to    the gate of reply word ``k``
+``.clipped_word[k]``        3,2 4,2     14.5 µm   (``word[12]``, ``word[29]``)
+                            7,2 8,2
+                            10,2 10,3
+``u_laneN.u_lane_regs``     2,3 4,3     8 to      the lane's ungated branch (``overrun``)
+``.clipped``                8,3 9,2     18 µm
+``u_parser``                1,3 3,3     14 to     the shared tap and its clones
+``.reply_clipped[n]``       7,3 9,3     18 µm     (``reply_status``)
+==========================  ==========  ========  =======================================
+
+Wire is the distance from the spare to where the netlist update put the flop. A spare flop of
+the mix hangs on a lane-gate or ungated leaf, and each of the 16 moves to the leaf of its
+register, in most cases in another domain. Taken nearest to the flop's connections alone, one
+reply-word flag stood 14 µm from its gate and the own clock tree check read 30.4 ps of skew
+against its bound of 30 ps. Taken near the gate, with the most contested flop first, the skew is
+28.7 ps. A moved flop's scan input comes straight from the flop ahead of it in the chain, and
+where its new leaf arrives later, hold on that link at FF fell to −0.7 ps in a first run. The
+stage times the scan input of every new flop, and six links now take a mix buffer. Change B
+takes 80 spares in all (16 flops, 27 INV, 10 NAND2, 6 AO22, 6 BUF, 5 NOR2, 4 AOI21, 2 OAI21 and
+4 OA332), and the mix keeps at least 34 INV, 50 NAND2 and 44 flops.
+
+Both changes
+^^^^^^^^^^^^
+
+``dense_eco_ab`` starts from ``dense_eco_a``'s database, in which change A's spares are no
+longer free. Change B's own synthesis with change A in it gives 28 gates, of which 16 take a
+spare of their own kind (12 INV, three OA332 and, for lane 3's reply select, an OA222 of lane 3's
+set) and 12 are made as cones of 28 mix cells, and its 16 flops take the spares of
+``dense_eco_b``. No spare is taken twice: change A's mix cells are the INV and NOR2 of tile 10,3
+and the AO22 of tile 5,4, and change B takes none of them. Together the two changes take 214
+spares. Each lane set then keeps at least 12 AO32x1, 3 OA332x1 and one flop, and the mix at least
+38 INV, 55 NAND2 and 44 flops.
+
+Timing
+^^^^^^
+
+The router's extraction gives setup at SS of +36.5, +36.4 and +31.6 ps in ``dense_eco_a``,
+``dense_eco_b`` and ``dense_eco_ab`` against the derivative's +36.5 ps, and hold at FF of +8.1 ps
+in all three, as in the derivative. The own clock tree check reads 22.3, 28.7 and 28.7 ps of skew
+against the derivative's 22.3 ps, the late end being the reply-word flags on their gates' leaves.
+
+Change A spends the forward loop's slack as in run R17, and its spares are LVT and within 9 µm
+of the loop, against the RVT and LVT cells that the base's change placed in free rows. Each revision's run record gives the loop's slack into
+``e_value`` by lane against the derivative's (R16) and the base's change (R05), and the slack
+through the longest new wires at SS and FF.
+
+The sign-off judges each revision with the derivative's locked limits and its own
+configuration, ``signoff/terrapin_cfr_dense_eco_a.toml`` and so on, whose frozen table holds the
+ports, pins, pin order, outline and base layers against the derivative's final DEF. The
+project's two-step equivalence proof runs on a copy of the final netlist in which each spare that
+took a new flop has the new flop's name, and each clock gate the name that the change's synthesis
+gives the gate of the same registers, so that registers and gates pair by name. The unused spare
+flops stay in it, since their data inputs are tied and they show only on scan inputs, which the
+proof holds off with ``scan_en`` at 0.

@@ -10,7 +10,11 @@ budgets at the shorter period, hold at FF after the Vt change and the idle ratio
 reading added DR-22 to DR-28. The plan of the dense derivative (the architecture's chapter Dense
 derivative) was read by a reader with no part in it, who worked pin access and overflow at a
 128x64's pin edge, repair buffers in the fuller rows, hold at FF, the IR drop and change A from the
-spares; that reading added DR-29 to DR-35. Each finding below gives the failing case, its severity, the change made or the
+spares; that reading added DR-29 to DR-35. The plan of the metal-only revisions of the derivative (the architecture's chapter
+Metal-only revisions of the dense derivative) was read by a reader with no part in it, who worked
+changes A and B on the same tiles, a new flop whose nearest spare flop is on another gating
+domain, an output-stage flag against the 405 ps port budget and a status read on the beat after
+a clip; that reading and the revisions' own runs added DR-36 to DR-44. Each finding below gives the failing case, its severity, the change made or the
 reason for none, and the testbench run or flow run that covers it. Runs are named as the testbench
 names them (``test=NAME``).
 
@@ -308,3 +312,77 @@ names them (``test=NAME``).
        pins keep the base's order.
      - ``make class-slack-dense``: lane registers to the modulator outputs +254.9 ps against the
        base's +251.3 ps (R16).
+   * - DR-36
+     - Metal-only revisions: copied cones stopped at nets of the layout with the same response to
+       random register states, and in lane 3 of change B that took a net that differs from the
+       wanted one only in rare states. The sign-off's equiv and rtl failed on
+       ``u_lane3.u_out_stage.m_iq_tdata[3]``.
+     - high
+     - The derivative's revisions copy the cones whole and leave the choice of equal nets to the
+       router's netlist update, which proves it.
+     - The sign-off's ``equiv`` and ``rtl`` on each revision; ``make equivalence-dense_eco_b``
+       (R21).
+   * - DR-37
+     - Change B drawn from the mix alone: the reply select of lane 3 became a cone of nine mix
+       cells over four tiles and missed setup at SS by 23 ps, and a cone with the shared inputs
+       last missed by 87 ps.
+     - high
+     - The output stages' OA332 cells take the LVT OA332 spares of the nearest lane set, of which
+       change A leaves four a lane.
+     - The sign-off's ``slack`` (R21, R22); the router's extraction of each run.
+   * - DR-38
+     - A new flop whose nearest spare flop is on another gating domain: its clock pin moves to a
+       leaf that arrives up to 30 ps later at FF, and its scan input comes straight from the flop
+       ahead of it in the chain, so hold on that link fell to −0.7 ps.
+     - medium
+     - The stage times the scan input of every new flop and puts a spare buffer on a link under
+       the 10 ps hold margin (six links in change B). The link out of a moved flop is not timed by
+       the stage.
+     - The sign-off's ``slack`` and ``corners`` in the shift mode at FF; ``make
+       scan-shift-dense_eco_b``.
+   * - DR-39
+     - A reply-word flag taken 14 µm from its clock gate, because two gates side by side wanted
+       one spare flop, put the own clock tree check at 30.4 ps of skew against its bound of 30 ps.
+     - medium
+     - Flops on a clock gate's own leaf take their spares first, near the gate, the most contested
+       first; the skew is 28.7 ps and 1.3 ps short of the bound.
+     - ``make own-checks-dense_eco_b`` and ``own-checks-dense_eco_ab`` (clock tree).
+   * - DR-40
+     - Cells that the netlist update swept and the stage put back in place had no supply pins
+       joined (the sign-off's grid and ir failed on them), and once joined they showed as a
+       regular VDD and VSS net in the DEF.
+     - medium
+     - The stage joins their supply pins as special connections.
+     - The sign-off's ``grid``, ``ir`` and ``lvs`` (R21, R22).
+   * - DR-41
+     - Changes A and B on the same tiles in ``dense_eco_ab``: a spare could be taken twice, and
+       change B could lose the tiles it takes in ``dense_eco_b``.
+     - low
+     - A spare is free only while its inputs are on its tie net. Change A's mix cells are the INV
+       and NOR2 of tile 10,3 and the AO22 of tile 5,4, which change B does not take, and its 16
+       flops take the same spares as in ``dense_eco_b``.
+     - ``make own-checks-dense_eco_ab`` (spare check with both spare lists); the spare lists of
+       R20 and R22.
+   * - DR-42
+     - An output-stage flag against the 405 ps budget of the DPD outputs.
+     - low
+     - None; the flag enters the D of the registered ``m_iq_tdata[3]``, so the port path is the
+       register and its output buffer as before. At SS the ports keep +406 ps or more and the
+       register's D +197 ps.
+     - The sign-off's ``slack`` and ``constrained``.
+   * - DR-43
+     - A status read on the beat after a clip, where the flag is set on the edge before the read
+       and cleared by it.
+     - low
+     - None; change B's testbench places clips 0, 1 and 2 cycles before a captured read and one
+       at the clearing edge, in all lanes and two rounds, and checks the next read.
+     - ``+test=clip`` in the sign-off's ``bench`` and ``gatesim`` on the final netlist, and its
+       ``equiv``.
+   * - DR-44
+     - Change B's testbench leaves bit 3 of a reply uncompared where the model marks it unknown
+       (a slot that reads an unwritten table entry), so most random and workload replies do not
+       check the flag, and the count of replies with the flag set is printed but not required.
+     - low
+     - None in this release; ``+test=clip`` checks the flag on written tables. Listed as a weakness
+       of the testbench.
+     - ``+test=clip``.

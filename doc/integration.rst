@@ -104,8 +104,8 @@ The dense derivative, ``dense``, is the base's function, RTL, netlist, constrain
 budgets and macros in a quarter less area: a die of 91.098 × 178.200 µm (16,233.7 µm²) in place of
 105.300 × 206.280 µm, for a front-end ASIC whose two instances must take less room. Take it where
 the floorplan of the top level needs the area; it has the base's function, latency, power and
-timing at the ports, and it carries spare cells for a later change in metal only. It has no ECO
-revision yet: change A or B on the derivative would be a new change on its routed database.
+timing at the ports, and it carries spare cells for a later change in metal only. Changes A and
+B are made on it in metal only (section Metal-only revisions of the dense derivative).
 
 Its pins are the base's ports on the same edges, layers and shapes and in the same order on each
 edge, at the same share of the shorter edges: on the west and east edges at the base's share of
@@ -149,6 +149,45 @@ whole-run figure is 31.2 mW with the specification's macro power, as in the base
 drop is 1.52% of the supply on VSS and 0.91% on VDD, against the specification's 3% for each
 rail, from the 66 feed points of the derivative's own grid (``signoff/power_dense.toml``), whose
 bumps keep the base's pitch of 50 µm.
+
+Metal-only revisions of the dense derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries both changes as revisions made in metal only from its spare cells:
+``dense_eco_a`` (change A), ``dense_eco_b`` (change B) and ``dense_eco_ab`` (both). Every cell of
+the derivative, fill and taps included, keeps its kind and place, so a die that is built with the
+derivative's base layers takes any of the three by new metal and via masks alone. Function at the
+ports is that of the base's revision of the same change (the sections on change A and the clip
+flag above); ports, pins, pin order, outline, macros and power grid are the derivative's, and a
+top level that integrates the derivative takes a revision without a change of floorplan or pin
+placement.
+
+Figures of the sign-off of each revision (runs R20 to R22), with the derivative's (run R16):
+
+=============================================  =========  ===========  ===========  ============
+Figure                                         dense      dense_eco_a  dense_eco_b  dense_eco_ab
+=============================================  =========  ===========  ===========  ============
+setup slack, func, SS                          +44.2 ps   +44.2 ps     +44.1 ps     +42.3 ps
+hold slack, func, FF                           +8.2 ps    +8.2 ps      +8.2 ps      +8.2 ps
+``clk_dfe`` mean arrival, SS                   228.4 ps   228.4 ps     228.5 ps     228.5 ps
+``clk_in`` mean arrival, SS                    239.2 ps   239.2 ps     239.2 ps     239.2 ps
+clock skew across the registers                20.3 ps    20.3 ps      27.7 ps      27.5 ps
+port registers from the mean arrival           4.3 ps     4.3 ps       5.4 ps       5.5 ps
+static IR drop, worst rail                     1.52%      1.52%        1.52%        1.52%
+power, whole workload run, TT                  31.2 mW    31.2 mW      31.2 mW      31.2 mW
+=============================================  =========  ===========  ===========  ============
+
+The clocks of the revisions arrive as the derivative's within 0.1 ps, so a top level balanced to
+the derivative's views stays balanced; each revision has its own hand-off views all the same.
+Change B hangs its new flags on the leaves of the registers beside them, which widens the spread
+of arrivals across the registers (the skew above) but moves no port register by more than 1.2 ps.
+Standard-cell power at TT from the project's idle check: 38.88 mW at full load and 2.957 mW muted
+with change A, 38.83 mW and 2.969 mW with change B, 38.88 mW and 2.969 mW with both, against 38.83 mW and
+2.956 mW in the derivative, all 7.6% muted.
+
+The spares left after each revision are listed in its run record. After ``dense_eco_ab`` each
+lane set keeps at least 12 AO32x1, 3 OA332x1 and one flop, and the general mix at least 38
+inverters, 55 NAND2 and 44 flops, for a later change in metal only.
 
 Pins
 ----

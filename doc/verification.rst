@@ -92,6 +92,19 @@ test shifts through in their chains. The trial of change A made from the spares 
 bench of change A on its final netlist in the sign-off's ``gatesim`` check, with the patched
 testbench of ``eco_a``.
 
+The derivative's metal-only revisions ``dense_eco_a``, ``dense_eco_b`` and ``dense_eco_ab`` run
+the patched RTL and testbench of the base's revision of the same change unchanged: the sign-off
+runs the bench, coverage and mutant draw on the patched sources and the bench on the revision's
+final netlist (runs R20 to R22). The project's own two-step proof (``make
+equivalence-dense_eco_a`` and so on) proves the change's synthesized netlist against its patched
+RTL, then the final netlist against that netlist on a copy in which the spares that took new
+flops carry the new flops' names and the clock gates the names that the change's synthesis gives
+them; both steps end EQUIVALENT for all three. Change B's testbench leaves bit 3 of a reply
+uncompared where the model marks it unknown, so the flag is checked by ``+test=clip`` on written
+tables and not by the random and workload runs (design review, DR-44). ``make
+scan-shift-dense_eco_a`` and so on shift all nine chains of each final netlist, whose chains are
+the derivative's.
+
 Hand-off timing models
 ----------------------
 

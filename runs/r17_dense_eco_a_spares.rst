@@ -83,3 +83,6 @@ pair equal, but the project's proof stays a listed miss.
 Not run: the rest of a whole sign-off of the trial (power, IR drop, DRC, LVS, the bench and
 mutants of change A's sources), its hand-off views, and a version with change B. The trial is not a revision of the derivative and
 is not part of release 1.2.
+
+Run R20 makes the same change as the revision ``dense_eco_a``, with the stage's later fixes and the
+project's proof decided.

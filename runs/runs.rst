@@ -215,6 +215,36 @@ parasitics are estimated from placement.
      - 0
      - 0
      - 15,089 to 20,394 core
+   * - R20
+     - 58aadcd
+     - dense_eco_a: change A in metal only from the derivative's spares, whole sign-off
+     - 55,106
+     - +44.2
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 15,089 core, 16,234 die
+   * - R21
+     - 58aadcd
+     - dense_eco_b: change B in metal only from the derivative's spares, whole sign-off
+     - 55,106
+     - +44.1
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 15,089 core, 16,234 die
+   * - R22
+     - 58aadcd
+     - dense_eco_ab: change B in metal only on dense_eco_a, whole sign-off
+     - 55,106
+     - +42.3
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 15,089 core, 16,234 die
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -240,7 +270,10 @@ Records:
 * `R17: change A in metal only on the dense derivative, from its spares <r17_dense_eco_a_spares.rst>`_
 * `R18: release run of 1.2, the sign-off from a clean clone <r18_release_1_2_signoff.rst>`_
 * `R19: release run of 1.2, the release bars <r19_release_1_2.rst>`_
+* `R20: dense_eco_a, change A in metal only on the dense derivative <r20_dense_eco_a.rst>`_
+* `R21: dense_eco_b, change B in metal only on the dense derivative <r21_dense_eco_b.rst>`_
+* `R22: dense_eco_ab, both changes in metal only on the dense derivative <r22_dense_eco_ab.rst>`_
 
-``final_databases.sha256`` holds the sums of the six final DEFs as signed off (the four
-revisions, the fast grade and the dense derivative), written by ``make record-rebuilt`` or, for
+``final_databases.sha256`` holds the sums of the nine final DEFs as signed off (the four
+revisions, the fast grade, the dense derivative and its three metal-only revisions), written by ``make record-rebuilt`` or, for
 a layout added alone, by ``sha256sum`` of its final DEF.

@@ -41,6 +41,75 @@ terrapin_cfr_dense,setup_slack_ns,0.044169
 terrapin_cfr_dense,synth_cells,49961
 terrapin_cfr_dense,timed_endpoints,50145
 terrapin_cfr_dense,wire_length_um,183861
+terrapin_cfr_dense_eco_a,bench_cycles,3547
+terrapin_cfr_dense_eco_a,bench_full_end_ns,2562.31
+terrapin_cfr_dense_eco_a,bench_full_start_ns,1747.91
+terrapin_cfr_dense_eco_a,bench_idle_end_ns,3152.75
+terrapin_cfr_dense_eco_a,bench_idle_start_ns,2745.55
+terrapin_cfr_dense_eco_a,bench_latency_cycles,156
+terrapin_cfr_dense_eco_a,bench_samples_per_cycle,4
+terrapin_cfr_dense_eco_a,cell_area_um2,8751.12
+terrapin_cfr_dense_eco_a,core_area_um2,15089
+terrapin_cfr_dense_eco_a,die_area_um2,16233.7
+terrapin_cfr_dense_eco_a,eco_cells_changed,0
+terrapin_cfr_dense_eco_a,eco_moved_share,0
+terrapin_cfr_dense_eco_a,excepted_endpoints,532
+terrapin_cfr_dense_eco_a,exceptions,7
+terrapin_cfr_dense_eco_a,hold_slack_ns,0.008155
+terrapin_cfr_dense_eco_a,max_delays_ns,1.0172
+terrapin_cfr_dense_eco_a,multicycles,1
+terrapin_cfr_dense_eco_a,period_ns,1.0172
+terrapin_cfr_dense_eco_a,power_mw,31.177
+terrapin_cfr_dense_eco_a,setup_slack_ns,0.044169
+terrapin_cfr_dense_eco_a,synth_cells,50244
+terrapin_cfr_dense_eco_a,timed_endpoints,50153
+terrapin_cfr_dense_eco_a,wire_length_um,184980
+terrapin_cfr_dense_eco_ab,bench_cycles,3547
+terrapin_cfr_dense_eco_ab,bench_full_end_ns,2562.31
+terrapin_cfr_dense_eco_ab,bench_full_start_ns,1747.91
+terrapin_cfr_dense_eco_ab,bench_idle_end_ns,3152.75
+terrapin_cfr_dense_eco_ab,bench_idle_start_ns,2745.55
+terrapin_cfr_dense_eco_ab,bench_latency_cycles,156
+terrapin_cfr_dense_eco_ab,bench_samples_per_cycle,4
+terrapin_cfr_dense_eco_ab,cell_area_um2,8751.12
+terrapin_cfr_dense_eco_ab,core_area_um2,15089
+terrapin_cfr_dense_eco_ab,die_area_um2,16233.7
+terrapin_cfr_dense_eco_ab,eco_cells_changed,0
+terrapin_cfr_dense_eco_ab,eco_moved_share,0
+terrapin_cfr_dense_eco_ab,excepted_endpoints,540
+terrapin_cfr_dense_eco_ab,exceptions,7
+terrapin_cfr_dense_eco_ab,hold_slack_ns,0.008154
+terrapin_cfr_dense_eco_ab,max_delays_ns,1.0172
+terrapin_cfr_dense_eco_ab,multicycles,1
+terrapin_cfr_dense_eco_ab,period_ns,1.0172
+terrapin_cfr_dense_eco_ab,power_mw,31.1825
+terrapin_cfr_dense_eco_ab,setup_slack_ns,0.042325
+terrapin_cfr_dense_eco_ab,synth_cells,50357
+terrapin_cfr_dense_eco_ab,timed_endpoints,50185
+terrapin_cfr_dense_eco_ab,wire_length_um,186932
+terrapin_cfr_dense_eco_b,bench_cycles,3547
+terrapin_cfr_dense_eco_b,bench_full_end_ns,2562.31
+terrapin_cfr_dense_eco_b,bench_full_start_ns,1747.91
+terrapin_cfr_dense_eco_b,bench_idle_end_ns,3152.75
+terrapin_cfr_dense_eco_b,bench_idle_start_ns,2745.55
+terrapin_cfr_dense_eco_b,bench_latency_cycles,156
+terrapin_cfr_dense_eco_b,bench_samples_per_cycle,4
+terrapin_cfr_dense_eco_b,cell_area_um2,8751.12
+terrapin_cfr_dense_eco_b,core_area_um2,15089
+terrapin_cfr_dense_eco_b,die_area_um2,16233.7
+terrapin_cfr_dense_eco_b,eco_cells_changed,0
+terrapin_cfr_dense_eco_b,eco_moved_share,0
+terrapin_cfr_dense_eco_b,excepted_endpoints,540
+terrapin_cfr_dense_eco_b,exceptions,7
+terrapin_cfr_dense_eco_b,hold_slack_ns,0.008153
+terrapin_cfr_dense_eco_b,max_delays_ns,1.0172
+terrapin_cfr_dense_eco_b,multicycles,1
+terrapin_cfr_dense_eco_b,period_ns,1.0172
+terrapin_cfr_dense_eco_b,power_mw,31.1651
+terrapin_cfr_dense_eco_b,setup_slack_ns,0.044149
+terrapin_cfr_dense_eco_b,synth_cells,49878
+terrapin_cfr_dense_eco_b,timed_endpoints,50177
+terrapin_cfr_dense_eco_b,wire_length_um,186118
 terrapin_cfr_eco_a,bench_cycles,3547
 terrapin_cfr_eco_a,bench_full_end_ns,2562.31
 terrapin_cfr_eco_a,bench_full_start_ns,1747.91
