@@ -102,7 +102,9 @@ proof (``equivalence-spares-refuses-flop-dense_eco_a``). A spare on a wrong net 
 ``spare_lane0_3_0``, an AO32 of lane 0, moved to the net of its B1) made the proof fail, but
 undecided, INCONCLUSIVE (exit 2), where ``equivalence-spares-refuses-net-dense_eco_a`` asks for
 NOT-EQUIVALENT, so that target fails and is a listed miss. On R17's trial netlist the same kind of
-fault, in lane 1's first AO32, ended NOT-EQUIVALENT (exit 1). ``make views-dense-eco-a``,
+fault, in lane 1's first AO32, ended NOT-EQUIVALENT (exit 1). A second bad input tried afterwards, lane 0's ``rose``
+spare with its data input on its own scan input, ended INCONCLUSIVE too; the checker found no
+run within its search that reaches a differing port, and the test was left as committed. ``make views-dense-eco-a``,
 ``handoff-check-dense_eco_a`` and ``model-check-dense_eco_a`` passed; the models are within 9.0 ps
 (SS) and 3.8 ps (FF) of flat timing.
 
