@@ -273,6 +273,7 @@ Records:
 * `R20: dense_eco_a, change A in metal only on the dense derivative <r20_dense_eco_a.rst>`_
 * `R21: dense_eco_b, change B in metal only on the dense derivative <r21_dense_eco_b.rst>`_
 * `R22: dense_eco_ab, both changes in metal only on the dense derivative <r22_dense_eco_ab.rst>`_
+* `R23: the release bars of the metal-only revisions, two side by side <r23_dense_eco_release_bars.rst>`_
 
 ``final_databases.sha256`` holds the sums of the nine final DEFs as signed off (the four
 revisions, the fast grade, the dense derivative and its three metal-only revisions), written by ``make record-rebuilt`` or, for
