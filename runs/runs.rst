@@ -245,6 +245,18 @@ parasitics are estimated from placement.
      - 0
      - 0
      - 15,089 core, 16,234 die
+   * - R24
+     - ddffa0e
+     - release 1.3, first part: the nine configurations from a clean clone, two at once, whole
+       sign-offs and own steps (one listed miss, the spare proof's wrong-net refusal); release
+       bars not run
+     - 54,224 to 57,459
+     - +42.3
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 15,089 to 20,394 core
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -274,6 +286,7 @@ Records:
 * `R21: dense_eco_b, change B in metal only on the dense derivative <r21_dense_eco_b.rst>`_
 * `R22: dense_eco_ab, both changes in metal only on the dense derivative <r22_dense_eco_ab.rst>`_
 * `R23: the release bars of the metal-only revisions, two side by side <r23_dense_eco_release_bars.rst>`_
+* `R24: release run of 1.3, the sign-off of nine configurations from a clean clone, two at once <r24_release_1_3_signoff.rst>`_
 
 ``final_databases.sha256`` holds the sums of the nine final DEFs as signed off (the four
 revisions, the fast grade, the dense derivative and its three metal-only revisions), written by ``make record-rebuilt`` or, for
