@@ -183,13 +183,17 @@ endef
 # spare_netlist_equivalence: golden, candidate, spare map, output folder, boxes file
 # The proof runs on the copy that scripts/proof_netlist.py writes, where each spare flop carries
 # the name of the new flop it took, because the golden pairs registers by name.
-# SPARE_PROOF_OPTIONS=--take-out-unused also takes the unused spare flops out of the copy.
-SPARE_PROOF_OPTIONS ?=
+# --take-out-unused takes the unused spare flops out of the copy and ties the scan inputs they fed
+# to 0. Left in, they have no partner, and the checker then gave no answer on a spare wired to a
+# wrong net (exit 2); taken out, it finds the difference at a port (exit 1). An empty value leaves
+# them in for the checker.
+SPARE_PROOF_OPTIONS ?= --take-out-unused
 # These job-file comments state the reason for each constraint. They must never contain an
 # apostrophe, because the recipe passes them to the shell in single quotes.
 SPARE_PROOF_SCAN = constants: {scan_en: 0}   \# scan held off: every scan flop takes D, so SI and the chains go unseen
 SPARE_PROOF_UNUSED = \# unused spare flops: proof_netlist.py found each with D on the tie net of its group, SE on the tree \
-of scan_en (buffers and inverters, even count) and QN on SI pins alone, so scan off hides them (proof_netlist.log)
+of scan_en (buffers and inverters, even count) and QN on SI pins alone, so scan off hides them; with --take-out-unused \
+they are taken out of the copy and the SI pins they fed tied to 0 (proof_netlist.log)
 SPARE_PROOF_USED = \# spare flops that took new flops: renamed to them from the spare map, so that they pair by name
 SPARE_PROOF_GATES = \# clock gates: each named as the golden names the gate of the same registers, since the synthesis \
 of a revision numbers its gates in another order than that of the derivative
