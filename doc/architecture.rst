@@ -721,5 +721,8 @@ ports, pins, pin order, outline and base layers against the derivative's final D
 project's two-step equivalence proof runs on a copy of the final netlist in which each spare that
 took a new flop has the new flop's name, and each clock gate the name that the change's synthesis
 gives the gate of the same registers, so that registers and gates pair by name. The unused spare
-flops stay in it, since their data inputs are tied and they show only on scan inputs, which the
-proof holds off with ``scan_en`` at 0.
+flops are taken out of that copy, and the scan inputs that they fed are tied to 0: their data
+inputs are tied and they show only on scan inputs, which the proof holds off with ``scan_en`` at
+0, and the copy is refused unless each unused spare flop is seen to be wired so. Left in, they had
+no partner, and a spare on a wrong net then left the proof undecided instead of not equivalent
+(R20, R25).

@@ -1,5 +1,5 @@
 R24: release run of 1.3, the sign-off of nine configurations from a clean clone, two at once
-===========================================================================================
+============================================================================================
 
 What ran
 --------
@@ -117,3 +117,6 @@ check-rebuilt``) did not run in this session: at the two-at-once pace of R23 it 
 three hours, which did not fit before the session's end. It is to run in the same clone on the
 same build folder, as R19 followed R18. Release 1.3 is not declared until it passes and the miss
 above is either mended or listed in the declaration.
+
+The miss was mended afterwards: at 5fc6833 the spare proof takes the unused spare flops out of its
+copy, and in this clone the three spare proofs and both refusals then passed (R25).

@@ -287,6 +287,7 @@ Records:
 * `R22: dense_eco_ab, both changes in metal only on the dense derivative <r22_dense_eco_ab.rst>`_
 * `R23: the release bars of the metal-only revisions, two side by side <r23_dense_eco_release_bars.rst>`_
 * `R24: release run of 1.3, the sign-off of nine configurations from a clean clone, two at once <r24_release_1_3_signoff.rst>`_
+* `R25: the spare proof with the unused spare flops taken out, in R24's clone <r25_spare_proof_take_out.rst>`_
 
 ``final_databases.sha256`` holds the sums of the nine final DEFs as signed off (the four
 revisions, the fast grade, the dense derivative and its three metal-only revisions), written by ``make record-rebuilt`` or, for
