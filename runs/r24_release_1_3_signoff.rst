@@ -81,7 +81,7 @@ Read from each part's log (``build/signoff/parts/NAME.log``):
 * hand-off timing within 20.3 ps of the sign-off in 4 cases (18.1 ps for ``fast``), and the model
   check's 958 port figures within the same bound at SS and FF, in all nine; the model check's
   refusal of the typical model at SS ran in ``base``;
-* equivalence: both steps EQUIVALENT (exit 0) in each ECO revision and each metal-only revision,
+* equivalence: both steps equivalent (exit 0) in each ECO revision and each metal-only revision,
   both proofs of ``fast`` and the final-netlist proof of ``dense``; the base's part runs no proof
   (its proofs of the synthesized and placed netlists are steps of ``make ci``);
 * the frozen check's refusal of a macro moved by 1 µm in the six revisions that freeze a layout;

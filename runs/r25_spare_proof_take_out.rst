@@ -30,14 +30,14 @@ another. In the clone this took 400 s, from 03:19:40 UTC on 2026-12-25:
 ================================================  ==============================================
 Step                                              Result in the clone
 ================================================  ==============================================
-``equivalence-dense_eco_a``                       both steps EQUIVALENT (exit 0); 4 spare flops
+``equivalence-dense_eco_a``                       both steps equivalent (exit 0); 4 spare flops
                                                   renamed, 64 unused taken out, 63 pins tied
-``equivalence-dense_eco_b``                       both steps EQUIVALENT (exit 0); 16 renamed, 52
+``equivalence-dense_eco_b``                       both steps equivalent (exit 0); 16 renamed, 52
                                                   taken out, 51 pins tied, 12 clock gates renamed
-``equivalence-dense_eco_ab``                      both steps EQUIVALENT (exit 0); 20 renamed, 48
+``equivalence-dense_eco_ab``                      both steps equivalent (exit 0); 20 renamed, 48
                                                   taken out, 47 pins tied, 12 clock gates renamed
-``equivalence-spares-refuses-net-dense_eco_a``    pass: ``Verdict: NOT-EQUIVALENT (exit 1),
-                                                  difference for PO: m_env_tdata[12]``
+``equivalence-spares-refuses-net-dense_eco_a``    pass: not equivalent (exit 1), the difference
+                                                  at the output port ``m_env_tdata[12]``
 ``equivalence-spares-refuses-flop-dense_eco_a``   pass: the copy is refused before the proof,
                                                   ``spare_lane0_6_9``'s QN drives a NOR2 input
 ================================================  ==============================================
@@ -51,8 +51,20 @@ only ones whose recipe it changes. The other steps of the part ``dense_eco_a`` (
 own checks, scan shift, hand-off and model checks, loop slack) passed in R24 and read nothing
 that changed. ``make signoff`` itself was not run again at 5fc6833.
 
+The second bad input
+--------------------
+
+The second bad input tried by hand in R20, lane 0's ``rose`` spare (``spare_lane0_7_0``) with its
+data input moved to the net of its own scan input, was written again by hand into a copy of the
+final ``dense_eco_a`` netlist and proved in the working build with the spares taken out (``make
+spare-proof-of-bad-input``, 116 s). The proof failed on it, but still undecided (exit 2): the
+prover now names ``u_lane0.u_env.u_fall.rose`` as the register that differs, but only under a
+pairing of registers that it guessed, and found no run that carries the difference to a port.
+This input is not a committed test. It stays a weakness of the spare proof: a wrong net on a new
+flop's own input is caught by the proof only as undecided, which fails the proof's target all the
+same, since only exit 0 passes.
+
 Not run
 -------
 
-The second bad input tried by hand in R20 (a ``rose`` spare's data input on its own scan input)
-was not proved again with the spares taken out. ``make release`` was not run.
+``make release`` was not run.
