@@ -1,5 +1,5 @@
 R25: the spare proof with the unused spare flops taken out, in R24's clone
-================================================  ==============================================
+==========================================================================
 
 Why
 ---
