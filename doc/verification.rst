@@ -79,14 +79,14 @@ its patched RTL, with the same survivor (runs R05 to R07).
 The fast speed grade runs the frozen RTL and the released testbench unchanged. Its sign-off ran
 the same ten runs, coverage and mutant draw with the same survivor, and its netlist runs on the
 grade's synthesized and final netlists, from the grade's description of the design with its
-clocks (run R12, and again in the release runs R13, R14, R18 and R19). The workload run of the
+clocks (run R12, and again in the release runs R13, R14, R18, R19, R24 and R26). The workload run of the
 grade's idle-power check passes the period to the testbench as ``+period_ns=0.9042``; no change
 of the testbench, the model or the run list was needed for the grade.
 
 The dense derivative runs the frozen RTL and the released testbench unchanged, and its sign-off
 ran the same runs, coverage and mutant draw with the same survivor, and the bench on the base's
 synthesized netlist and the derivative's final netlist (run R16, and again in the release runs
-R18 and R19). Its spare cells add 68 scan
+R18, R19, R24 and R26). Its spare cells add 68 scan
 flops with their data inputs tied, which the equivalence checks leave unpaired and the scan shift
 test shifts through in their chains. The trial of change A made from the spares (run R17) ran the
 bench of change A on its final netlist in the sign-off's ``gatesim`` check, with the patched
@@ -95,7 +95,7 @@ testbench of ``eco_a``.
 The derivative's metal-only revisions ``dense_eco_a``, ``dense_eco_b`` and ``dense_eco_ab`` run
 the patched RTL and testbench of the base's revision of the same change unchanged: the sign-off
 runs the bench, coverage and mutant draw on the patched sources and the bench on the revision's
-final netlist (runs R20 to R22). The project's own two-step proof (``make
+final netlist (runs R20 to R22, and again in the release runs R24 and R26). The project's own two-step proof (``make
 equivalence-dense_eco_a`` and so on) proves the change's synthesized netlist against its patched
 RTL, then the final netlist against that netlist on a copy in which the spares that took new
 flops carry the new flops' names and the clock gates the names that the change's synthesis gives
