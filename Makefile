@@ -738,6 +738,35 @@ $(subst _,-,$(1)): $(call dense_eco_dir,$(1))/final/terrapin_cfr.gds $(call dens
 endef
 $(foreach rev,$(DENSE_ECO_REVISIONS),$(eval $(call dense_eco_rules,$(rev))))
 
+# The ECO stage's refusal of a change that the spares cannot carry: on a copy of the derivative's
+# final database whose spare flops all hold their data input off the tie net, as if an earlier
+# change had taken them (tests/eco_spares_taken.tcl), change A's four new flops find no spare.
+# The stage must fail, name a lacking flop for each, and write nothing into its final folder.
+ECO_REFUSAL_DIR := build/dense/eco_refused
+ECO_REFUSAL_FLOPS := 4
+.PHONY: dense-eco-refuses-no-spare
+dense-eco-refuses-no-spare:
+	@for input in build/dense/final/terrapin_cfr.odb build/dense/eco_a/eco/target.v; do \
+	  test -e $$input || { echo "no $$input: make dense-eco-a first"; exit 1; }; done
+	rm -rf $(ECO_REFUSAL_DIR) && mkdir -p $(ECO_REFUSAL_DIR)/pnr $(ECO_REFUSAL_DIR)/final
+	ECO_START=build/dense/final/terrapin_cfr.odb BAD_START=$(ECO_REFUSAL_DIR)/start.odb GRADE_SETTINGS=flow/dense_settings.tcl \
+	  $(PNR) tests/eco_spares_taken.tcl > $(ECO_REFUSAL_DIR)/start.log 2>&1 || { tail -n 5 $(ECO_REFUSAL_DIR)/start.log; exit 1; }
+	@grep -h '^eco test:' $(ECO_REFUSAL_DIR)/start.log
+	@if ECO_START=$(ECO_REFUSAL_DIR)/start.odb ECO_NETLIST=build/dense/eco_a/eco/target.v \
+	    PNR_HOOKS=tools/eco_hooks.tcl GRADE_SETTINGS=flow/dense_settings.tcl \
+	    PNR_DIR=$(ECO_REFUSAL_DIR)/pnr FINAL_DIR=$(ECO_REFUSAL_DIR)/final \
+	    $(PNR) flow/eco_spares.tcl > $(ECO_REFUSAL_DIR)/pnr/eco.log 2>&1; then \
+	  echo "the ECO stage carried change A with no free spare flop"; exit 1; \
+	fi
+	@test -z "$$(ls -A $(ECO_REFUSAL_DIR)/final)" || { echo "the ECO stage wrote into its final folder before it stopped"; exit 1; }
+	@grep -q 'eco: the spares cannot carry the change' $(ECO_REFUSAL_DIR)/pnr/eco.log \
+	  || { echo "the ECO stage failed for another reason"; tail -n 5 $(ECO_REFUSAL_DIR)/pnr/eco.log; exit 1; }
+	@lacking=$$(awk '/^eco: lacks [0-9]+ free spare cells? of SDFH/ { sum += $$3 } END { print sum + 0 }' $(ECO_REFUSAL_DIR)/pnr/eco.log); \
+	  test "$$lacking" = "$(ECO_REFUSAL_FLOPS)" \
+	  || { echo "the ECO stage named $$lacking lacking spare flops, not $(ECO_REFUSAL_FLOPS)"; grep '^eco: lacks' $(ECO_REFUSAL_DIR)/pnr/eco.log; exit 1; }; \
+	  echo "ECO stage refuses change A with no free spare flop: $$(grep -c '^eco: lacks' $(ECO_REFUSAL_DIR)/pnr/eco.log) lines, $$lacking flops lacking, nothing written"; \
+	  grep -h '^eco: lacks' $(ECO_REFUSAL_DIR)/pnr/eco.log
+
 # CI: the derivative's placement with its spare cells, the floorplan check and its refusal of the
 # base's outline, and the sign-off's early checks
 .PHONY: ci-dense

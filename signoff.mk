@@ -51,7 +51,8 @@ SIGNOFF_STEPS_dense := layout views-dense run grade:own-checks grade:own-checks-
 $(foreach rev,$(DENSE_ECO_REVISIONS),$(eval SIGNOFF_STEPS_$(rev) := layout views-$(subst _,-,$(rev)) run \
   own-checks-$(rev) own-refuse-$(rev) scan-shift-$(rev) equivalence-$(rev) handoff-check-$(rev) model-check-$(rev) \
   loop-slack-$(rev)))
-SIGNOFF_STEPS_dense_eco_a += equivalence-spares-refuses-net-dense_eco_a equivalence-spares-refuses-flop-dense_eco_a
+SIGNOFF_STEPS_dense_eco_a += equivalence-spares-refuses-net-dense_eco_a equivalence-spares-refuses-flop-dense_eco_a \
+  dense-eco-refuses-no-spare
 SIGNOFF_VARS_fast = $(FAST)
 SIGNOFF_VARS_dense = $(DENSE)
 
