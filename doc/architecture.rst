@@ -619,7 +619,10 @@ One scripted stage, ``flow/eco_spares.tcl``, makes each revision:
    spares taken, the cells swept and what stays free.
 
 Where the spares lack a cell that a change needs, the stage stops before it writes anything,
-names each kind that it lacks and where, and never adds a cell.
+names each kind that it lacks and where, and never adds a cell. ``make dense-eco-refuses-no-spare``
+shows it on a bad input, a copy of the derivative's final database whose 68 spare flops all hold
+their data input off the tie net: change A's stage stops with one lacking ``SDFHx1`` named for each
+of its four new flops, and writes nothing (a step of ``dense_eco_a``'s part of ``make signoff``).
 
 Change A
 ^^^^^^^^

@@ -103,7 +103,9 @@ them; both steps end EQUIVALENT for all three. Change B's testbench leaves bit 3
 uncompared where the model marks it unknown, so the flag is checked by ``+test=clip`` on written
 tables and not by the random and workload runs (design review, DR-44). ``make
 scan-shift-dense_eco_a`` and so on shift all nine chains of each final netlist, whose chains are
-the derivative's.
+the derivative's. ``make dense-eco-refuses-no-spare`` runs change A's stage on a start whose spare
+flops are all taken, and passes only if the stage stops, names the four lacking flops and writes
+nothing.
 
 Hand-off timing models
 ----------------------

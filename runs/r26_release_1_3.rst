@@ -128,6 +128,28 @@ new flops on existing leaf clock nets 4 of 4, 16 of 16 and 20 of 20; the forward
 three whole sign-offs' figures equal the release bars' above but for ``rtl_simulation_s``. The
 machine's used memory, sampled as above, peaked at 37,282 MiB (36.4 GiB).
 
+The ECO stage's refusal, added after the release
+------------------------------------------------
+
+The ECO stage stops where the spares lack a cell that a change needs, but no run had shown it
+stopping. After the release, ``make dense-eco-refuses-no-spare`` was added as a step of
+``dense_eco_a``'s part, and run in the working build at commit 901a414 plus that change. Its bad
+input, written by ``tests/eco_spares_taken.tcl``, is a copy of the derivative's final database
+whose 68 spare flops all hold their data input on a net of their own, as an earlier change leaves
+a spare flop that it took. Change A's stage on it, as printed (9 s)::
+
+    eco test: 68 spare flops taken off their tie nets, 756 spare gates left as they were
+    ECO stage refuses change A with no free spare flop: 4 lines, 4 flops lacking, nothing written
+    eco: lacks 1 free spare cell of SDFHx1 near 73.4 19.0 um
+    eco: lacks 1 free spare cell of SDFHx1 near 77.8 77.8 um
+    eco: lacks 1 free spare cell of SDFHx1 near 64.8 107.3 um
+    eco: lacks 1 free spare cell of SDFHx1 near 66.1 158.0 um
+
+The step was seen to fail twice: with ``ECO_REFUSAL_FLOPS=3`` it failed on the count ("named 4
+lacking spare flops, not 3"), and the same stage on the unchanged start, run by hand into a
+folder of its own, carried change A (exit 0), where the step's first test fails, with a final DEF
+equal to ``dense_eco_a``'s recorded sum. The release run did not include this step.
+
 What 1.3 is
 -----------
 
@@ -138,7 +160,8 @@ refusal of a spare on a wrong net, which that option mends. The steps that read 
 again at 5fc6833 (R25) and passed. ``make release`` ran at f5eb42c (this run), and after it the
 three metal-only revisions' parts, ``dense_eco_a`` among them, ran again whole at f5eb42c with every
 step passing (above). Commits after f5eb42c change no file that ``make signoff`` or ``make
-release`` builds a layout or a sign-off from.
+release`` builds a layout or a sign-off from; one adds the ECO stage's refusal above as a new step
+of ``dense_eco_a``'s part.
 
 Not run or not judged here: no single ``make signoff`` from a clean checkout ran at f5eb42c with
 every step passing; the release rests on R24, R25 and this run in one clone, as described above.
