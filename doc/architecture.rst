@@ -12,21 +12,22 @@ specified in the chapter Interface.
 Clocking
 --------
 
-=========  ============  ==========  ==================================================
-Clock      Frequency     Period      Domain
-=========  ============  ==========  ==================================================
-clk_dfe    983.04 MHz    1017.2 ps   lanes, macros, parser, outputs
-clk_in     491.52 MHz    2034.4 ps   input capture flops only
-=========  ============  ==========  ==================================================
+=========  ============  ===========  ==================================================
+Clock      Frequency     Period       Domain
+=========  ============  ===========  ==================================================
+clk_dfe    983.04 MHz    1017.25 ps   lanes, macros, parser, outputs
+clk_in     491.52 MHz    2034.51 ps   input capture flops only
+=========  ============  ===========  ==================================================
 
-Both clocks come from one PLL and share every rising edge of ``clk_in``. The constraints keep
-them exactly 2:1 and time every path between them, so the block has no asynchronous clock and no
-data synchronizer. The input flops sit on ``clk_in`` at the west edge. A toggle flop on
-``clk_in``, sampled on ``clk_dfe``, tells the gearbox which ``clk_dfe`` edge lies in the middle of
-the ``clk_in`` period. The gearbox loads a beat only on that edge, so the crossing has a full
-``clk_dfe`` period of setup and half a ``clk_in`` period of hold. The hold check is therefore
-moved by one cycle in the constraints, and an assertion in the gearbox shows that the load enable
-is never high on a common edge.
+Both clocks come from one PLL and share every rising edge of ``clk_in``. The constraints use
+periods of 1017.2 and 2034.4 ps (904.2 and 1808.4 ps in the fast grade), slightly shorter than the
+exact ones, to keep the ratio exactly 2:1, and time every path between the two clocks, so the block
+has no asynchronous clock and no data synchronizer. The input flops sit on ``clk_in`` at the west
+edge. A toggle flop on ``clk_in``, sampled on ``clk_dfe``, tells the gearbox which ``clk_dfe`` edge
+lies in the middle of the ``clk_in`` period. The gearbox loads a beat only on that edge, so the
+crossing has a full ``clk_dfe`` period of setup and half a ``clk_in`` period of hold. The hold
+check is therefore moved by one cycle in the constraints, and an assertion in the gearbox shows
+that the load enable is never high on a common edge.
 
 Hold at the crossing is the thin margin of the clocking plan. The two trees share no buffer, so
 5% OCV on each insertion delay of about 300 ps and the 8 ps hold uncertainty leave about 25 ps at
@@ -37,12 +38,12 @@ buffers.
 Resets
 ------
 
-``rst_dfe_n`` and ``rst_in_n`` are asserted asynchronously and pass a two-flop synchronizer in
-their own domain. Their outputs are used as synchronous resets, because ASAP7 scan flops have no
-asynchronous reset. A synchronized reset also forces every clock gate of its domain open, so that
-it reaches flops below a gate that is closed, for example in a muted lane. The minimum low time
-of four cycles of the domain's clock covers the two synchronizer stages, the gate's latch and the
-edge that resets the flops.
+``rst_dfe_n`` and ``rst_in_n`` may fall and rise at any time. Each passes a two-flop synchronizer
+in its own domain, on entry as on release. Their outputs are used as synchronous resets, because
+ASAP7 scan flops have no asynchronous reset. A synchronized reset also forces every clock gate of
+its domain open, so that it reaches flops below a gate that is closed, for example in a muted lane.
+The minimum low time of four cycles of the domain's clock covers the two synchronizer stages, the
+gate's latch and the edge that resets the flops.
 
 Lane pipeline
 -------------
@@ -255,12 +256,12 @@ existing leaf clock nets.
 Fast speed grade
 ----------------
 
-The fast grade is the base clocked at 1105.92 MHz (``clk_dfe`` 904.2 ps, nine times 122.88 MHz)
-with ``clk_in`` at 552.96 MHz from the same PLL, so that a top level can take either grade in the
-same place. Function, RTL, testbench, outline, pins and macros are the base's; synthesis,
-floorplan rows, placement, scan, clock trees, repair and routing are done again for the grade.
-The port budgets stay the same in absolute time (815 ps into the inputs, 405 ps to the DPD, 560
-ps to the modulator), so each output path loses 113 ps inside the block and each input path,
+The fast grade is the base clocked at 1105.92 MHz (``clk_dfe`` 904.22 ps, nine times 122.88 MHz)
+with ``clk_in`` at 552.96 MHz (1808.45 ps) from the same PLL, so that a top level can take either
+grade in the same place. Function, RTL, testbench, outline, pins and macros are the base's;
+synthesis, floorplan rows, placement, scan, clock trees, repair and routing are done again for the
+grade. The port budgets stay the same in absolute time (815 ps into the inputs, 405 ps to the DPD,
+560 ps to the modulator), so each output path loses 113 ps inside the block and each input path,
 timed on ``clk_in``, loses 226 ps.
 
 The base at the grade's clocks

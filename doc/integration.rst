@@ -47,13 +47,13 @@ and ``rst_in_n`` leaves it. Other replies and the other status bits are as in th
 Speed grades
 ------------
 
-The base and its three ECO revisions run ``clk_dfe`` at 983.04 MHz (eight times 122.88 MHz) and
-``clk_in`` at 491.52 MHz. The fast grade, ``fast``, is the base's function and RTL built again
-for ``clk_dfe`` at 1105.92 MHz (nine times 122.88 MHz, 904.2 ps) and ``clk_in`` at 552.96 MHz
-(1808.4 ps), from the same PLL. It has the base's outline, die area, pins (on the same sides,
-layers, places and order) and macros, so a top level can take either grade in the same place.
-Its cells, placement, scan chain order and clock trees are its own, so its netlist, timing
-views, scan lengths and clock arrivals differ from the base's.
+The base and its three ECO revisions run ``clk_dfe`` at 983.04 MHz (eight times 122.88 MHz,
+1017.25 ps) and ``clk_in`` at 491.52 MHz (2034.51 ps). The fast grade, ``fast``, is the base's
+function and RTL built again for ``clk_dfe`` at 1105.92 MHz (nine times 122.88 MHz, 904.22 ps) and
+``clk_in`` at 552.96 MHz (1808.45 ps), from the same PLL. It has the base's outline, die area, pins
+(on the same sides, layers, places and order) and macros, so a top level can take either grade in
+the same place. Its cells, placement, scan chain order and clock trees are its own, so its netlist,
+timing views, scan lengths and clock arrivals differ from the base's.
 
 Take the fast grade when the radio unit clocks its DFE at 1105.92 MHz. It carries the same four
 samples a cycle and the same latency of 156 cycles of ``clk_dfe``, which is 141.1 ns at the
@@ -65,7 +65,7 @@ reserve on the forward recursion (at least 188.7 ps into ``e_value`` in every la
 Figures of the grade's sign-off (run R12), with the base's (run R04) beside them:
 
 =============================================  ======================  ======================
-Figure                                         fast (904.2 ps)         base (1017.3 ps)
+Figure                                         fast                    base
 =============================================  ======================  ======================
 setup slack, func, SS                          +51.7 ps                +50.4 ps
 hold slack, func, FF                           +8.65 ps                +9.0 ps
@@ -84,11 +84,12 @@ the registers 32.0, 22.5 and 16.9 ps later than the base's at SS, TT and FF, and
 16.9, 12.9 and 10.4 ps later.
 
 The port budgets outside the block are the same in absolute time in both grades: inputs arrive at
-most 815 ps after the ``clk_in`` edge, and the DPD and modulator outputs leave 405 ps and 560 ps
-of the period after the block. Inside the block that leaves 963 ps to the input registers
-(1808.4 − 815 − 30), 469 ps for the DPD outputs (904.2 − 405 − 30) and 314 ps for the modulator
-outputs (904.2 − 560 − 30), against 113 ps more for each output and 226 ps more for the inputs in
-the base. Loads, minimum delays and the scan budgets are as in the base.
+most 815 ps after the ``clk_in`` edge, and the DPD and modulator outputs leave 405 ps and 560 ps of
+the period after the block. Inside the block, at the constrained periods (chapter Architecture,
+section Clocking), that leaves 963 ps to the input registers (1808.4 − 815 − 30), 469 ps for the
+DPD outputs (904.2 − 405 − 30) and 314 ps for the modulator outputs (904.2 − 560 − 30), against
+113 ps more for each output and 226 ps more for the inputs in the base. Loads, minimum delays and
+the scan budgets are as in the base.
 
 Standard-cell power at TT from the testbench's workload, run at the grade's clock with the
 grade's parasitics (the project's idle check, run R12): 46.7 mW at full load on four lanes and
@@ -234,11 +235,11 @@ timing models carry these insertion delays.
 Resets
 ------
 
-``rst_dfe_n`` and ``rst_in_n`` may be asserted at any time and must be held low for at least 4
-cycles of their own clock. They are released inside the block by two-flop synchronizers, so the
-release may be asynchronous. The resets may be applied alone or together. After ``rst_dfe_n`` all
-lanes are muted and every register holds its reset value. The shaping tables keep their contents
-through a reset, and their contents after power-up are undefined.
+``rst_dfe_n`` and ``rst_in_n`` may fall and rise at any time and must be held low for at least 4
+cycles of their own clock. Each passes a two-flop synchronizer in its own domain, on entry as on
+release. The resets may be applied alone or together. After ``rst_dfe_n`` all lanes are muted and
+every register holds its reset value. The shaping tables keep their contents through a reset, and
+their contents after power-up are undefined.
 
 Port timing
 -----------
@@ -265,8 +266,8 @@ Programming sequence
    takes at least 32 × 78 beats (about 5 µs) to load. A status read shows ``overrun`` if the rate
    was broken.
 3. Unmute each lane at least 9 beats before its first downlink beat. Beats in the 8 beats after
-   the unmute are not taken, so that the envelope can rise from the floor. Lanes unmuted on one
-   beat restart on the same beat.
+   the unmute are not taken, so that the envelope can rise from the floor. Requests in those beats
+   are accepted as in any other beat. Lanes unmuted on one beat restart on the same beat.
 4. Mute a lane at the end of its downlink period. The lane drains for 78 beats, and its clock then
    stops. Registers and the table can only be written while it is muted.
 

@@ -5,7 +5,8 @@ Terrapin-CFR has four independent lanes. Each lane takes one 64-bit beat of two 
 samples per ``clk_in`` cycle and returns one clipped complex sample and one supply target per
 ``clk_dfe`` cycle. This chapter gives everything that can be seen at the ports: signal timing,
 number formats, the datapath arithmetic, the configuration requests and their replies, muting,
-and resets. A model that follows it is bit-exact and cycle-exact to the block.
+and resets. A model that follows it is bit-exact and cycle-exact to the block, except for a table
+write that a reset cuts off (section Resets), which this chapter leaves to the block.
 
 Clocks and cycle numbering
 --------------------------
@@ -36,7 +37,8 @@ Port               Width  Clock      Description
 ``m_env_tdata``    64     clk_dfe    lane n in bits 16n+15 to 16n
 ``m_env_tvalid``   4      clk_dfe    one bit a lane
 ``scan_en``        1      test       scan shift enable, 0 in functional operation
-``scan_in``        9      test       chains 0 to 7 on clk_dfe (two a lane), chain 8 on clk_in
+``scan_in``        9      test       chains 0 to 7 on clk_dfe (two a lane), chain 8 on clk_in;
+                                     ignored while ``scan_en`` is 0
 ``scan_out``       9      test       0 until the chains are stitched
 =================  =====  =========  ======================================================
 
@@ -201,12 +203,13 @@ No beat after it is taken. The lane becomes muted after edge ``c_m + 156``, at w
 mute's reply is driven, and ``m_env_tvalid`` falls after that edge. While draining, the
 envelope falls from its last target toward the floor by at most ``down`` a slot.
 
-An unmute request captured at ``c_u`` on a muted lane restarts the lane. The datapath
-starts again from its reset state, and the first slot of the unmute beat is slot position 0.
-Beats ``b_u + 1`` to ``b_u + 8`` are not taken, so that the envelope can rise from the floor
-before the first sample. The first beat that can be taken is ``b_u + 9``. ``m_env_tvalid``
-rises at edge ``c_u + 141 + align``, showing position 0, and the first 18 slots reach it at
-floor level or on a ramp of at most ``up`` a slot.
+An unmute request captured at ``c_u`` on a muted lane restarts the lane. The datapath starts
+again from its reset state, and the first slot of the unmute beat is slot position 0. Beats
+``b_u + 1`` to ``b_u + 8`` are not taken, so that the envelope can rise from the floor before
+the first sample. Requests in those beats are accepted as in any other beat. The first beat that
+can be taken is ``b_u + 9``. ``m_env_tvalid`` rises at edge ``c_u + 141 + align``, showing
+position 0, and the first 18 slots reach it at floor level or on a ramp of at most ``up`` a
+slot.
 
 An unmute request on a draining lane (one captured at or before edge ``c_m + 154``) cancels the
 mute without a restart. Beats from ``b_u + 1`` on are taken, and ``m_env_tvalid`` never falls.
@@ -245,7 +248,8 @@ Address  Register    Bits   Reset     Meaning
 Data bits above a register's width are ignored. A table write takes the entry number from
 address bits 5 to 0, the value from data bits 15 to 0 and the slope from data bits 27 to 16.
 
-Writes other than to ``mute`` are executed only while the lane is muted. Software must keep
+Writes other than to ``mute`` are executed only while the lane is muted. A write sees the lane
+state as a status read does, one clk_dfe edge after its capture. Software must keep
 ``floor <= ceiling`` and ``ceiling - floor <= 16 * rise_step``. Where these rules are broken,
 the datapath still computes exactly as above.
 
@@ -267,10 +271,10 @@ Bits         Field       Meaning
 15 to 0      status      status bits for a status read, else 0
 ===========  ==========  ===========================================================
 
-An unknown opcode, a register address above 6 or a table address above 63 gives result 2
-and changes nothing. The address of a status read is not decoded. A mute or unmute that changes
-nothing still gives result 0. A register write other than ``mute``, or a table write, to a live or
-draining lane gives result 1 and changes nothing.
+An unknown opcode, a register address above 6 or a table address above 63 gives result 2 in every
+lane state and changes nothing. The address of a status read is not decoded. A mute or unmute that
+changes nothing still gives result 0. A register write other than ``mute``, or a table write, to a
+live or draining lane gives result 1 and changes nothing.
 
 ======  ==========  =================================================================
 Bit     Name        Meaning
@@ -298,26 +302,30 @@ mute or unmute changes nothing.
 Resets
 ------
 
-Both resets are asserted asynchronously and released synchronously inside the block, through
-two-flop synchronizers.
+Both resets may fall and rise at any time. Each passes a two-flop synchronizer in its own
+domain, on entry as on release.
 
 ============  ==================  ==============================================================
 Reset         Minimum low time    What it does alone
 ============  ==================  ==============================================================
 rst_dfe_n     4 clk_dfe cycles    mutes every lane, returns every register to its reset value,
-                                  clears outstanding replies and ``overrun``, and drives every
-                                  ``tvalid`` low; beats captured meanwhile are not taken
+                                  clears outstanding replies, the rate rule's count of accepted
+                                  requests and ``overrun``, and drives every ``tvalid`` low;
+                                  beats captured meanwhile are not taken
 rst_in_n      4 clk_in cycles     clears the input capture; no beat is taken, so live lanes see
                                   a gap of invalid slots and carry on
 ============  ==================  ==============================================================
 
 The clk_dfe domain enters reset at the third clk_dfe edge after ``rst_dfe_n`` falls, and all
 outputs are low from that edge. The clk_in domain likewise enters reset at the third clk_in edge
-after ``rst_in_n`` falls, so beats captured at the first two clk_in edges after the fall are
-still taken. A beat is taken only when both domains are out of reset: after
-``rst_in_n`` rises, the first beat that can be taken is captured at the third clk_in edge
-after the rise; after ``rst_dfe_n`` rises, at the second clk_dfe edge after the rise. Replies
-that were outstanding at a ``rst_dfe_n`` are lost, and the table keeps its contents.
+after ``rst_in_n`` falls, so beats captured at the first two clk_in edges after the fall are still
+taken. A beat is taken only when both domains are out of reset: after ``rst_in_n`` rises, the first
+beat that can be taken is captured at the third clk_in edge after the rise; after ``rst_dfe_n``
+rises, at the second clk_dfe edge after the rise. A beat that a reset keeps from being taken is not
+discarded and sets no ``overrun``. Replies that were outstanding at a ``rst_dfe_n`` are lost, and
+the table keeps its contents. A table write captured at least five clk_dfe edges before the domain
+enters reset is executed; a later one may be lost, and its entry then holds either its old or its
+new value.
 
 Scan
 ----
