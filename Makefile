@@ -806,6 +806,57 @@ loop-reserve-refuses: views-fast
 	  || { echo "the reserve check refused for another reason"; tail -n 5 $(HANDOFF_DIR)/fast/loop_reserve_refused.log; exit 1; }
 	@echo "reserve check refuses 300 ps: $$(grep -m1 '^FAIL' $(HANDOFF_DIR)/fast/loop_reserve_refused.log)"
 
+# allowed phase offset between the clk_in and clk_dfe pins in functional operation, from the
+# worst slack of the register paths between the two clocks at SS, TT and FF, read from a
+# revision's hand-off views, with each figure printed beside the sign-off's report of the same
+# corner where that holds a register path into clk_dfe
+# The kit has one RC set, so TT takes the slow extraction, which the views show equal to the fast.
+CROSSING_SPEF_SS := slow
+CROSSING_SPEF_TT := slow
+CROSSING_SPEF_FF := fast
+CROSSING_REVISIONS := base $(ECO_REVISIONS) fast dense $(DENSE_ECO_REVISIONS)
+.PHONY: $(foreach rev,$(CROSSING_REVISIONS),clock-offset-$(rev)) clock-offset
+clock-offset: $(foreach rev,$(CROSSING_REVISIONS),clock-offset-$(rev))
+	@cat $(foreach rev,$(CROSSING_REVISIONS),$(HANDOFF_DIR)/$(rev)/crossing/offset.txt) | grep '^offset'
+$(foreach rev,$(CROSSING_REVISIONS),clock-offset-$(rev)): clock-offset-%: views-%
+	@rm -rf $(HANDOFF_DIR)/$*/crossing && mkdir -p $(HANDOFF_DIR)/$*/crossing
+	@for corner in SS TT FF; do echo $$corner; done \
+	  | xargs -P 3 -L 1 sh -c 'CROSS_MODE=func CROSS_CORNER=$$0 CROSS_NETLIST=$(HANDOFF_DIR)/$*/terrapin_cfr.v \
+	      CROSS_SPEF=$(HANDOFF_DIR)/$*/terrapin_cfr_$$(case $$0 in SS) echo $(CROSSING_SPEF_SS);; \
+	        TT) echo $(CROSSING_SPEF_TT);; FF) echo $(CROSSING_SPEF_FF);; esac).spef \
+	      CROSS_SDC=$(HANDOFF_DIR)/$*/terrapin_cfr_func.sdc \
+	      $(HANDOFF_TIMER) scripts/crossing_slack.tcl > $(HANDOFF_DIR)/$*/crossing/func_$$0.log 2>&1 \
+	      || { tail -n 5 $(HANDOFF_DIR)/$*/crossing/func_$$0.log; exit 255; }'
+	python3 scripts/clock_offset.py --signoff $(HANDOFF_SIGNOFF_$*) $* $(HANDOFF_DIR)/$*/crossing func \
+	  > $(HANDOFF_DIR)/$*/crossing/offset.txt || { cat $(HANDOFF_DIR)/$*/crossing/offset.txt; exit 1; }
+	@cat $(HANDOFF_DIR)/$*/crossing/offset.txt
+
+# the offset table, given the base's logs with the func FF hold made negative and then with that
+# line taken out, must refuse both
+.PHONY: clock-offset-refuses
+clock-offset-refuses: clock-offset-base
+	@rm -rf $(HANDOFF_DIR)/base/crossing_refused && mkdir -p $(HANDOFF_DIR)/base/crossing_refused
+	@cp $(HANDOFF_DIR)/base/crossing/*.log $(HANDOFF_DIR)/base/crossing_refused/
+	@sed -i -e 's/^\(crossing func FF clk_in->clk_dfe hold\) [-+0-9.]* ps/\1 -3.0 ps/' \
+	  $(HANDOFF_DIR)/base/crossing_refused/func_FF.log
+	@if python3 scripts/clock_offset.py base $(HANDOFF_DIR)/base/crossing_refused func \
+	    > $(HANDOFF_DIR)/base/crossing_refused/negative.txt; then \
+	  echo "the offset table took a negative hold slack"; exit 1; \
+	fi
+	@grep -q '^FAIL base FF: a crossing slack is negative' $(HANDOFF_DIR)/base/crossing_refused/negative.txt \
+	  || { echo "the offset table refused a negative slack for another reason"; \
+	    tail -n 2 $(HANDOFF_DIR)/base/crossing_refused/negative.txt; exit 1; }
+	@sed -i -e '/^crossing func FF clk_in->clk_dfe hold/d' $(HANDOFF_DIR)/base/crossing_refused/func_FF.log
+	@if python3 scripts/clock_offset.py base $(HANDOFF_DIR)/base/crossing_refused func \
+	    > $(HANDOFF_DIR)/base/crossing_refused/missing.txt; then \
+	  echo "the offset table took a log without the hold line"; exit 1; \
+	fi
+	@grep -q '^FAIL .*no line for clk_in->clk_dfe hold' $(HANDOFF_DIR)/base/crossing_refused/missing.txt \
+	  || { echo "the offset table refused a missing line for another reason"; \
+	    tail -n 2 $(HANDOFF_DIR)/base/crossing_refused/missing.txt; exit 1; }
+	@echo "offset table refuses: $$(tail -n 1 $(HANDOFF_DIR)/base/crossing_refused/negative.txt)"
+	@echo "offset table refuses: $$(tail -n 1 $(HANDOFF_DIR)/base/crossing_refused/missing.txt)"
+
 # release
 # runs/final_databases.sha256 holds the sums of the final DEF of every revision as signed off,
 # and a rebuild from a clean checkout must give the same files.
