@@ -78,10 +78,11 @@ SLVT share of cells                            1.8%                    0.7%
 static IR drop, worst rail                     1.23% (8.6 mV)          1.05% (7.3 mV)
 =============================================  ======================  ======================
 
-Arrivals are in ps. A top level that takes the fast grade balances its trees to the fast grade's
-arrivals, from the grade's own timing views, not to the base's: the grade's ``clk_dfe`` reaches
-the registers 32.0, 22.5 and 16.9 ps later than the base's at SS, TT and FF, and its ``clk_in``
-16.9, 12.9 and 10.4 ps later.
+Arrivals are in ps. A top level that takes the fast grade balances the sinks of each clock to
+that clock's arrival in the fast grade, from the grade's own timing views, not to the base's, and
+keeps the two clock pins within the grade's offset (section Clocks): the grade's ``clk_dfe``
+reaches the registers 32.0, 22.5 and 16.9 ps later than the base's at SS, TT and FF, and its
+``clk_in`` 16.9, 12.9 and 10.4 ps later.
 
 The port budgets outside the block are the same in absolute time in both grades: inputs arrive at
 most 815 ps after the ``clk_in`` edge, and the DPD and modulator outputs leave 405 ps and 560 ps of
@@ -140,7 +141,8 @@ static IR drop, worst rail                     1.52% (10.6 mV, VSS)    1.05% (7.
 
 Arrivals are in ps. The derivative's clocks reach the registers 8.9, 6.6 and 5.2 ps earlier than
 the base's ``clk_dfe`` at SS, TT and FF, and 10.1, 8.4 and 7.0 ps earlier for ``clk_in``, so a
-top level balances its trees to the derivative's own timing views.
+top level balances the sinks of each clock to the derivative's own timing views, and keeps the
+two clock pins within the derivative's offset (section Clocks).
 
 Standard-cell power at TT from the testbench's workload (the project's idle check, run R16):
 38.8 mW at full load on four lanes and 2.96 mW with all lanes muted, 7.6%, against 39.1 mW,
@@ -213,14 +215,43 @@ Clocks
 ------
 
 ``clk_dfe`` and ``clk_in`` must come from one PLL, with every rising edge of ``clk_in`` on a
-rising edge of ``clk_dfe``. The block times every path between the two clocks and has no
-synchronizer on data, so a phase offset between them at the block's pins is a timing fault, not a
-metastability hazard. Both clock pins are on the south edge. Their insertion delays inside the
-block are balanced to each other at the gearbox.
+rising edge of ``clk_dfe``. Both clock pins are on the south edge, and their insertion delays
+inside the block are balanced to each other at the gearbox. The block times every path between
+the two clocks and has no synchronizer on data, so the two pins must switch together: the rising
+edge of ``clk_in`` at its pin may lead the common edge of ``clk_dfe`` at its pin (ahead) or trail
+it (behind) by at most the offset below, at each corner. A larger offset is a timing fault, not a
+metastability hazard.
 
-The top level balances its tree to the mean arrival of each clock at the block's registers,
-which the port budgets also count from. Figures of the sign-off, the same within 0.2 ps in every
-revision:
+The sign-off timed the paths between the two clocks with the pins in phase, and an offset moves
+every one of them by its size. Each limit is the least slack of those register paths at that corner
+in functional operation, on the signed-off layout (run R27, ``make clock-offset``): hold for
+``clk_in`` ahead and setup for ``clk_in`` behind, since no path runs from ``clk_dfe`` to
+``clk_in``. In every configuration both limits come from the capture toggle of one lane, the hold
+into the gearbox's sample of it and the setup into a control register of the lane, the parser or,
+in ``dense_eco_b``, a spare flop that change B took. The timing models hold port arcs only, so a
+top-level timer does not see these paths; the top level signs off its offset against this table.
+
+==============================  ===========================  ===========================
+Configuration                   ``clk_in`` ahead, SS/TT/FF   ``clk_in`` behind, SS/TT/FF
+==============================  ===========================  ===========================
+base, eco_a                     110.3 / 70.2 / 49.2 ps       203.9 / 464.7 / 606.7 ps
+eco_b                           110.2 / 70.1 / 49.2 ps       204.0 / 464.8 / 606.7 ps
+eco_ab                          110.2 / 70.1 / 49.2 ps       203.5 / 464.4 / 606.5 ps
+fast                            72.5 / 43.8 / 27.2 ps        194.9 / 409.9 / 531.1 ps
+dense, dense_eco_a              99.2 / 60.7 / 40.2 ps        233.9 / 484.4 / 619.0 ps
+dense_eco_b                     99.0 / 60.4 / 39.9 ps        199.8 / 458.0 / 602.5 ps
+dense_eco_ab                    98.9 / 60.4 / 39.9 ps        219.7 / 473.2 / 612.5 ps
+==============================  ===========================  ===========================
+
+The limits hold for functional operation. In shift mode the sign-off timed the two pins in phase,
+and these notes give no offset for it.
+
+The mean arrival of each clock at the block's registers serves only to balance the top level's own
+sinks of that clock, and the port budgets count from it. A top level that balances the sinks of
+both clocks to one time by these means drives the ``clk_in`` pin ahead of ``clk_dfe`` by their
+difference, 11.9, 10.6 and 8.2 ps at SS, TT and FF in the base, which the table covers; in no
+configuration do the two means differ by more than 11.9 ps (run R27). Figures of the sign-off, the
+same within 0.2 ps in the base and its three ECO revisions:
 
 =======  ==============  ==============  ==============  =============================
 Clock    SS              TT              FF              Skew across the registers
@@ -230,7 +261,8 @@ clk_in   249.3 ps        187.0 ps        150.9 ps        7.9 ps at the port regi
 =======  ==============  ==============  ==============  =============================
 
 The macros' clock pins are reached 60 ps ahead of their port flops at SS by design. The hand-off
-timing models carry these insertion delays.
+timing models carry each clock's insertion delay in their clock tree path tables (in the base at
+SS, at the least input slew, up to 239.6 ps for ``clk_dfe`` and 250.4 ps for ``clk_in``).
 
 Resets
 ------

@@ -120,6 +120,15 @@ them refusing bad models. The models of releases 1.0 and 1.1 as first declared h
 latency and fail both checks (the integration notes, section Hand-off views); those of run R14
 pass them.
 
+The models hold port arcs only, so the register paths between ``clk_in`` and ``clk_dfe`` are
+timed on the hand-off netlist and SPEF instead: ``make clock-offset`` finds the least setup and
+hold slack of those paths in functional operation at SS, TT and FF, one corner a session, for
+every configuration, and writes the offset of the two clock pins that the integration notes give
+(section Clocks). Beside each figure it prints the worst register path into ``clk_dfe`` and the
+sign-off's own report of it; in run R27 all 36 such paths that the sign-off's reports hold had the
+same start, end and slack. ``make clock-offset-refuses`` shows its table refusing a negative slack
+and a missing line.
+
 Open items
 ----------
 
@@ -139,3 +148,7 @@ Open items
 * Only ``W = 18`` is simulated at the top level, because the testbench may not override
   parameters. The clip chain alone was simulated at every ``W`` from 12 to 24 during its design.
 * Reset pulses shorter than the minimum are not applied.
+* The model executes every accepted table write, including one captured fewer than five
+  ``clk_dfe`` edges before the domain enters reset, which the block may lose (chapter Interface,
+  section Resets). The runs pass; whether any of them writes the table in those edges was not
+  looked for, so the case is not known to be compared.

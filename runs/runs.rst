@@ -268,6 +268,17 @@ parasitics are estimated from placement.
      - 0
      - 0
      - 15,089 to 20,394 core
+   * - R27
+     - c063eca
+     - the nine configurations from a clean clone, two at once, whole sign-offs and every own
+       step passing; then the clock pins' offset (``make clock-offset``, at f247371)
+     - 54,224 to 57,459
+     - +42.3
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 15,089 to 20,394 core
 
 The RTL is frozen at commit 4b7960d, the last change to ``rtl/``, after the whole sign-off of R04
 passed on it. A later change to the RTL needs a reason from a report, a review or a failing test.
@@ -300,6 +311,7 @@ Records:
 * `R24: release run of 1.3, the sign-off of nine configurations from a clean clone, two at once <r24_release_1_3_signoff.rst>`_
 * `R25: the spare proof with the unused spare flops taken out, in R24's clone <r25_spare_proof_take_out.rst>`_
 * `R26: release run of 1.3, the release bars of nine configurations, two at once <r26_release_1_3.rst>`_
+* `R27: the sign-off of nine configurations from a clean clone of c063eca, and the clock pins' offset <r27_clock_offset.rst>`_
 
 ``final_databases.sha256`` holds the sums of the nine final DEFs as signed off (the four
 revisions, the fast grade, the dense derivative and its three metal-only revisions), written by ``make record-rebuilt`` or, for
